@@ -1,0 +1,63 @@
+{
+  "top": "hpd",
+  "files": [
+    "rtl/hpd_pkg.sv",
+    "rtl/hpd_clock_gate.sv",
+    "rtl/hpd_clock_mux.sv",
+    "rtl/hpd_sync.sv",
+    "rtl/hpd_reset_sync.sv",
+    "rtl/hpd_sram_dump.sv",
+    "rtl/hpd_sram_ma.sv",
+    "rtl/hpd_sram_hist.sv",
+    "rtl/hpd_occ.sv",
+    "rtl/hpd_adc_capture.sv",
+    "rtl/hpd_sine_table.sv",
+    "rtl/hpd_nco.sv",
+    "rtl/hpd_mixer.sv",
+    "rtl/hpd_dump_writer.sv",
+    "rtl/hpd_dump_reader.sv",
+    "rtl/hpd_adc_regs.sv",
+    "rtl/hpd_secded_encode.sv",
+    "rtl/hpd_secded_decode.sv",
+    "rtl/hpd_moving_average.sv",
+    "rtl/hpd_cordic.sv",
+    "rtl/hpd_combiner.sv",
+    "rtl/hpd_history.sv",
+    "rtl/hpd_regport.sv",
+    "rtl/hpd_bridge_target.sv",
+    "rtl/hpd_sys_regs.sv",
+    "rtl/hpd_passthrough.sv",
+    "rtl/hpd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_sys", "period_ns": 7.0, "target_ns": 7.0},
+    {"port": "clk_adc", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "clk_reg", "period_ns": 40.0, "target_ns": 40.0},
+    {"port": "clk_scan", "period_ns": null, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_sys_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_adc_n", "active": "low", "sync": false},
+    {"port": "rst_reg_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "hpd_tb",
+    "files": ["tb/hpd_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/hpd_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hpd_func.sdc"]},
+  "goal": {"figure": "bench_record_interval_ps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
