@@ -309,7 +309,7 @@ and their filling marks:
 
 .. code-block:: text
 
-   acquire = not locked
+   acquire = (not locked) or (any lane filling)
    tau_p   = 0 if acquire else wrap40(tau + rho)
    for k in 0 .. H-1:
        P     = (M_k * tau_p) >>> 4                 # harmonic cycles, 20 fraction bits
@@ -326,10 +326,16 @@ and their filling marks:
    if acquire: rho = 0
    locked = not (any lane filling)
 
-An acquisition epoch therefore follows every restart once both sections of
-every lane are full: it sets the time from each lane in turn with gain 1,
-so each higher harmonic resolves its cycle count from the time given by the
-lanes below it. The firmware gains apply from the next epoch.
+Every epoch with a filling lane, and the first epoch after them, is an
+acquisition epoch: it sets the time from each lane in turn with gain 1, so
+each higher harmonic resolves its cycle count from the time given by the
+lanes below it, and nothing from before the restart is used. The firmware
+gains apply from the epoch after the first one with no filling lane.
+
+The time follows the phase: a signal
+``x(s) = A cos(2 pi m f0 s / fs + 2 pi m tau)`` at harmonic m gives
+``phi = m tau`` (modulo one cycle), so the estimate follows tau, and a pulse
+that arrives later, with a phase lag, gives a smaller time.
 
 Estimate record
 ---------------
@@ -599,7 +605,8 @@ register read 0.
 ``ECC_INJECT`` has bit 0 arm, bit 1 section (0 for section 1), bits 4:2 lane,
 bits 10:5 bit a, bits 16:11 bit b, and bit 17 two. While armed, the next
 new-sample write of that section and lane has word bit a inverted, and bit b
-too when two is set. The arm bit then clears. Write-backs are never changed.
+too when two is set (with a equal to b the two flips cancel). Bit 47 and the
+positions above it change nothing that is read. The arm bit then clears. Write-backs are never changed.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -659,5 +666,5 @@ order and may overlap.
 No port accepts a transfer while the logic behind it is in reset:
 ``reg_ack`` stays low during ``rst_reg_n``, and a request held through the
 reset is accepted after it ends. After any reset the first records are
-marked filling until both sections of every lane hold N new samples, then
-one record is marked acquire.
+marked filling and acquire until both sections of every lane hold N new
+samples, then one record is marked acquire alone.

@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, by working concrete
+cases through it. Each finding below gives the failing case, its severity, the
+fix now in the design, and the test or run that covers it. Bench runs are
+named by their plusargs (``test=...``) in the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The moving-average sums never recover after a mid-stream reset. The SRAM still holds old samples, so with N = 16 and a steady input the sum stays wrong. The same happens at power-up (random words read as errors), after a write of N, and after a double error.
+     - serious
+     - Fill count per lane and section, restarted by reset, a write of N, the restart mark and a double error. Below N the lane skips the read and the subtraction, still writes, and the record is marked filling.
+     - ``test=reset_sys``, ``test=restart``, ``test=ecc``; gate-level runs from random SRAM contents
+   * - R2
+     - Firmware cannot read the last 64 epochs of history: a pass over 384 records takes about 250 us while the ring wraps every 41 us, and halves can come from different epochs.
+     - serious
+     - Freeze bit, last-slot register, auto-advancing index, 64-bit holding register loaded by one SRAM read.
+     - ``test=history``
+   * - R3
+     - With N = 32 the write-back of a corrected word can overwrite the new sample at the same address.
+     - minor
+     - Fixed order per lane: read, decode, write-back slot, new-sample write.
+     - ``test=ecc`` (case ``long32``, N = 32, single errors injected, every time exact; only the corrected flags differ from the case file)
+   * - R4
+     - The SRAM read margin was overstated: about 0.85 ns, not 1.2 ns, is left for wire and clock skew.
+     - minor
+     - Margin restated; capture flops at the SRAM pins; SRAM clock pin within 0.3 ns of its capture flops.
+     - Routed timing of every SRAM read path at slow; own skew script, SRAM to capture flops
+   * - R5
+     - A reset of one domain clears the partner side of a crossing asynchronously, tearing a register write or splitting a dump burst between epochs.
+     - serious
+     - Foreign resets act only between transfers: held bridge data has no reset, the dump FIFO restarts by a latched request answered at an epoch boundary.
+     - ``test=reset_min``, ``test=reset_sys``, ``test=reset_adc``, ``test=reset_reg``
+   * - R6
+     - Scan-replacing the reset synchronizers and OCC flops lets shifting reset a domain and leaves OCC flops unclocked in shift.
+     - serious
+     - Resets bypassed to the pins in test_mode; OCC, clock-mux and reset-synchronizer flops kept out of scan.
+     - Own scan shift simulation through every chain; sign-off constrained and crossings in shift
+   * - R7
+     - test_shot reaching the clock gate's enable inside its setup window gives a runt first pulse.
+     - serious
+     - Two-flop synchronizer and rising-edge detector on the raw functional clock.
+     - Own OCC netlist simulation with the trigger swept across the clock period
+   * - R8
+     - A handshake glitch-free mux cannot switch while clk_scan is stopped.
+     - serious
+     - Plain AND-OR mux on scan_en, glitch-free under the stated tester protocol.
+     - Own OCC netlist simulation through shift, scan_en fall, trigger, two pulses, scan_en rise
+   * - R9
+     - clk_sys insertion exceeds 2.7 ns at the farthest sinks if a functional clock gate sits on the long branch.
+     - serious
+     - Insertion budgeted to the farthest sink; no functional gate on the long branches; dump SRAMs move inward if over 2.4 ns.
+     - Own insertion script per domain and branch, after the tree and on the routed database
+   * - R10
+     - clk_adc registers north of the middle row need a 2,200 um clock route.
+     - serious
+     - clk_adc bank and bridge ends in the south band.
+     - Floorplan check: every clk_adc sink south of the middle row; own insertion script
+   * - R11
+     - The 1.6:1 ratio was applied to the core, giving a 1.58:1 die.
+     - minor
+     - The die is drawn at 1.6:1 and the core fits inside.
+     - Floorplan check script in CI (die aspect, utilization)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The combiner can lock to a wrong cycle after reset. With lanes at m = 1 and 20, a true time of 0.3 cycles and the high lane weighted more, starting from zero picks n = 0 for lane 1 and settles at 0.006 cycles.
+     - serious
+     - An acquisition epoch follows every restart once all lanes are full: the time is set from each lane in turn with gain 1, and the firmware gains apply from the next epoch. The record is marked acquire.
+     - ``test=acquire`` (case ``acquire``), model test of the same case
+   * - S2
+     - The NCOs have no common start, so each load gives a different phase between harmonics.
+     - serious
+     - Shadow increment and offset registers; one ``NCO_START`` loads every lane and clears every accumulator at one epoch boundary.
+     - ``test=workload`` (exact records after the start), ``test=restart``
+   * - S3
+     - A minimum-length reset can end before the dump FIFO's partner side clears, so old epochs are read as new.
+     - serious
+     - The restart request is held until the clk_adc side answers at an epoch boundary, and the clk_sys side sees a clk_adc reset through a latched synchronizer. The minimum reset length stays 320 ns.
+     - ``test=reset_min``, ``test=reset_sys``, ``test=reset_adc``
+   * - S4
+     - After a clk_adc reset or an NCO reload the filters mix samples from two phase references without a flag.
+     - serious
+     - The first epoch after a clk_adc reset or an NCO start carries a restart mark, which restarts every lane of both sections, and the combiner acquires again.
+     - ``test=reset_adc``, ``test=restart``
+   * - S5
+     - A clk_reg reset can tear a register write that is already crossing, because the held address and data are reset.
+     - serious
+     - Held address, data, write flag and read data have no reset and load only when a new transfer starts.
+     - ``test=reset_min``, ``test=reset_reg``
+   * - S6
+     - Freezing the history in mid-epoch leaves a slot made of two epochs.
+     - serious
+     - Freeze and unfreeze apply only when the combiner starts an epoch; ``HIST_CTRL`` bit 1 shows the freeze in effect, and ``HIST_LAST`` gives the last complete slot.
+     - ``test=history``

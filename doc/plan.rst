@@ -1,0 +1,343 @@
+Estevan-HPD design plan
+=======================
+
+Estevan-HPD measures the arrival time of a laser pulse train against the
+accelerator's RF reference. The board ADC samples a photodetector at 100 MS/s.
+For each of H comb harmonics the block mixes the samples down to I and Q,
+integrates them over 64 samples (one epoch, 640 ns), filters them with two
+moving-average sections, takes the phase with a shared CORDIC, and combines the
+harmonics into one arrival-time estimate per epoch. The link stabilizer next
+door regulates on that estimate, so a wrong estimate that is not flagged is the
+worst failure the block can have.
+
+The block is one flat level, ``hpd`` (top module ``hpd``), on IHP SG13G2 with
+six kit SRAM macros. We keep it flat because at about 33,000 cells a flat run
+to GDS is short, and every path between units is then timed with its real
+parasitics. With a single level, flat timing across a hierarchy has nothing
+to judge: the sign-off timing is already flat.
+
+The ports, registers and the exact arithmetic are in the interface
+specification (``doc/interface.rst``). This document covers how the block is
+built: clocks, units, sizes, floorplan, power grid, clock trees and scan.
+
+Requirements
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Specification
+   * - Process and corner
+     - IHP SG13G2, slow 1.08 V 125 C for setup
+   * - clk_sys
+     - 142.86 MHz (7.0 ns), main clock
+   * - clk_adc
+     - 100 MHz, locked 7:10 to clk_sys with unknown phase, treated as asynchronous
+   * - clk_reg, clk_scan
+     - 25 MHz each
+   * - Uncertainty
+     - setup 3% of each period, hold 50 ps
+   * - Output
+     - one 48-bit record per 64 samples (640 ns), sustained
+   * - Skew
+     - 0.6 ns or less within each domain
+   * - Insertion delay
+     - 2.7 ns or less from the block pin, controller included, in function and capture
+   * - Static IR drop
+     - 3% or less per rail
+   * - Size
+     - about 33,000 placed cells and six SRAM macros
+   * - Outline
+     - rectangle, 1.6:1 east-west, 53% starting utilization
+   * - Routing
+     - signals on Metal1 to Metal5; grid on Metal5 and TopMetal1; TopMetal2 belongs to the chip
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin edge
+     - Period
+     - Setup / hold uncertainty
+     - Drives
+   * - clk_sys
+     - north
+     - 7.0 ns
+     - 0.21 / 0.05 ns
+     - dump reader, both sections, CORDIC, combiner, history, clk_sys bank, pass-through
+   * - clk_adc
+     - south
+     - 10.0 ns
+     - 0.30 / 0.05 ns
+     - ADC capture, NCOs, mixers, dump writer, clk_adc bank
+   * - clk_reg
+     - north
+     - 40.0 ns
+     - 1.20 / 0.05 ns
+     - register port and bridge initiator
+   * - clk_scan
+     - south
+     - 40.0 ns
+     - 1.20 / 0.05 ns
+     - every scan flop in shift
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks that time paths
+   * - func
+     - 0
+     - 0
+     - clk_sys, clk_adc, clk_reg
+   * - shift
+     - 1
+     - 1
+     - clk_scan, and the raw clk_sys and clk_adc for the OCCs' own flops
+   * - capture
+     - 1
+     - 0
+     - clk_sys and clk_adc through their OCCs, clk_scan on the clk_reg domain
+
+Each of clk_sys and clk_adc enters through an on-chip clock controller (OCC)
+next to its pin: a kit clock gate (sg13g2_slgcp_1) on the functional clock,
+then an AND-OR mux on scan_en that selects clk_scan. In func the gate is open.
+In capture the gate stays closed until a rising edge of ``test_shot``, taken
+through a two-flop synchronizer and an edge detector on the raw functional
+clock, and then opens for exactly two functional cycles. ``test_shot_sel``
+picks the domain, so only one domain fires per shot. The tester holds
+clk_scan low while scan_en changes, and the gate is closed then, so the plain
+AND-OR mux cannot make an edge while scan_en settles. We do not use a
+handshake glitch-free mux, because it waits for an edge of the stopped
+clk_scan before it switches. clk_reg passes an AND-OR mux that selects
+clk_scan whenever test_mode is 1.
+
+Clock gates, clock muxes, synchronizers and SRAMs are instantiated only
+through their wrappers (``hpd_clock_gate``, ``hpd_clock_mux``, ``hpd_sync``,
+``hpd_reset_sync``, and one wrapper per SRAM type).
+
+Crossings
+~~~~~~~~~
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most
+7.0 ns with ``set_false_path -hold``, never by clock groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - clk_adc
+     - clk_sys
+     - dump FIFO write pointer, Gray coded, two-flop synchronizer; restart answer
+   * - clk_sys
+     - clk_adc
+     - dump FIFO read pointer, Gray coded, for the full check; restart request
+   * - clk_reg
+     - clk_sys, clk_adc
+     - four-phase request and acknowledge with held address and data
+   * - clk_sys, clk_adc
+     - clk_reg
+     - held read data, qualified by the synchronized acknowledge
+   * - reset pins
+     - own domain
+     - asynchronous assertion, synchronized release, bypassed to the pin in test_mode
+   * - rst_adc_n pin
+     - clk_sys
+     - two-flop synchronizer, latched by the dump reader, which restarts the FIFO at a slot boundary
+   * - test_shot
+     - OCC of the selected domain
+     - two-flop synchronizer and rising-edge detector on the raw functional clock
+
+Data path and units
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+     - Cells at H = 6 (estimate)
+   * - adc_capture
+     - clk_adc
+     - pin registers, register fan-out 1 to 3 to 2H, epoch framing
+     - 300
+   * - nco (x H)
+     - clk_adc
+     - 32-bit accumulator and offset, quarter-wave cosine and sine
+     - 600 each
+   * - mixer (x H)
+     - clk_adc
+     - pipelined 12 x 12 I and Q products, 64-sample integrate-and-dump to 30 bits
+     - 1,600 each
+   * - dump_writer
+     - clk_adc
+     - writes the H dump pairs of each epoch, Gray write pointer, restart answer
+     - 300
+   * - dump_reader
+     - clk_sys
+     - pointer synchronizers, H reads per epoch, capture flops at the SRAM pins
+     - 400
+   * - moving_average (x 2)
+     - clk_sys
+     - one section each, serial over lanes, SECDED, write-back, fill counts
+     - 1,500 each
+   * - cordic
+     - clk_sys
+     - vectoring CORDIC, 18 iterations, pipelined
+     - 4,500
+   * - combiner
+     - clk_sys
+     - Kalman step per lane in 10 cycles, one shared pipelined multiplier
+     - 3,500
+   * - history
+     - clk_sys
+     - record writes, freeze and read window
+     - 600
+   * - passthrough
+     - clk_sys
+     - two 144-bit register stages
+     - 600
+   * - regport and banks
+     - clk_reg, clk_sys, clk_adc
+     - protocol, bridges, settings, counters, error injection
+     - 2,500
+   * - OCCs, clock mux, resets
+     -
+     -
+     - 300
+
+The estimates add up to about 29,000 synthesized cells, and about 33,000 once
+repair, hold and clock-tree buffers are placed. The mixer bank (capture, NCOs
+and mixers) is about 13,500 of them. H is chosen after the first synthesis,
+within 4 to 8, as the value whose placed count comes nearest 33,000. The
+measured counts per unit are kept in the run records.
+
+Throughput and cycle budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An epoch is 640 ns, which is 91.43 clk_sys cycles (640 cycles every 7 epochs).
+Per epoch the clk_sys side needs:
+
+- the dump reader: H reads, one lane per cycle;
+- each moving-average section: 4 SRAM cycles per lane (read, decode, write-back
+  slot, new-sample write), so 4H cycles, 24 at H = 6 and 32 at H = 8;
+- the CORDIC: one lane per cycle, plus its pipeline latency;
+- the combiner: 10 cycles per lane, so 10H cycles, 60 at H = 6 and 80 at H = 8.
+
+The combiner is the longest, at 60 of 91 cycles at H = 6. The dump read, both
+sections and the CORDIC for epoch n + 1 overlap the combiner of epoch n
+through the combiner's phase buffer, so the block keeps up with one record per
+epoch at every H up to 8.
+
+SRAM read margin
+~~~~~~~~~~~~~~~~
+
+Every SRAM read is captured by flops at its pins with no logic in between. At
+the slow corner with a 0.19 ns clock slew and 10 fF the access time is
+5.35 ns, or 5.62 ns with the 5% derate. After 0.21 ns of uncertainty and
+0.32 ns of scan-flop setup, about 0.85 ns of the 7.0 ns period is left for the
+wire and for skew between the SRAM clock pin and its capture flops, which must
+stay under 0.3 ns. So each capture flop sits within a few tens of microns of
+its output pin, and the decode or correction happens in the next cycle.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Place
+     - Pins face
+   * - u_dump_i, u_dump_q
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - south-west and south-east corners, on the south core edge
+     - north (MX)
+   * - u_ma1, u_ma2
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - side by side across the middle, about 40% up the core
+     - north (MX)
+   * - u_hist0, u_hist1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - north-west and north-east corners, on the north core edge
+     - south (R0)
+
+The six macros cover 520,594 um2. The core area is the synthesized cell area
+plus the macro area, divided by 0.53. With the plan's estimate of about
+560,000 um2 of cells this gives about 2.04 mm2, for example a 1,806 x 1,129 um
+core. The 1.6:1 ratio belongs to the outline, so the die is drawn at 1.6:1
+and the core fits inside it, with margins of about 28 um east and west and
+17.5 um north and south (a 1,862 x 1,164 um die). The floorplan script
+computes both from the measured cell area.
+
+The middle row separates the clk_adc band in the south from the clk_sys band
+in the north, and leaves at least 250 um at each end for the wires between
+them. The ADC pins enter in the gap between the dump SRAMs. The mixer bank
+fills the south band and writes straight down into the dump SRAMs. The dump
+reader's capture flops sit at the dump SRAM pins and forward into the north
+band through the end gaps. The moving-average logic lines the middle row's
+pins, the CORDIC and combiner fill the centre of the north band, and the
+history logic, the register port and the clk_sys bank sit under the north
+row, next to the north pin gap. The clk_adc bank and the clk_adc ends of the
+register bridges sit in the south band next to the clk_adc root, so only held
+data and synchronized handshake signals cross the middle row.
+
+The link bus runs west to east through the north band, between the middle
+row and the north row, with no macro under it, so it can use Metal3 and the
+free tracks of Metal5. Its first stage sits near the west pins and its second
+near the east pins, which gives the 1,800 um crossing a whole cycle.
+
+Power grid
+----------
+
+Signals route on Metal1 to Metal5. The grid is Metal1 follow-pins, Metal5
+horizontal straps and TopMetal1 vertical straps, which are also the block's
+supply pins. TopMetal2 is left to the chip. Each SRAM's VDD!, VDDARRAY! and
+VSS! stripes on Metal4 are crossed by Metal5 straps in a macro grid. The
+Metal5 strap pitch and width keep the straps under 15% of Metal5 over the
+link corridor. The static drop limit is 3% per rail, measured with feed
+points where the chip's TopMetal2 straps will cross the block's TopMetal1
+pins.
+
+Clock trees
+-----------
+
+The OCC is the only logic between each clock pin and its tree root. SRAM
+clock pins hang on the register tree, not on a separate macro tree, so each
+SRAM's clock pin lies within 0.3 ns of its capture flops. Insertion is set by
+the farthest sinks. For clk_sys these are the dump reader's capture flops at
+the south-west and south-east SRAM pins, about 1,890 um of routing from the
+north pin. At the slow corner the OCC takes about 0.42 ns, ten buf_16 stages
+at 200 um about 1.34 ns, and two fan-out-8 levels about 0.45 ns, so about
+2.2 ns (2.3 ns derated) against the 2.7 ns limit. That holds only with no
+functional clock gate on that branch, so functional clock gates sit only on
+short branches (the register banks' settings), never on the dump-read capture
+flops, the link registers or the history capture flops. If the built tree's
+farthest branch exceeds 2.4 ns, the dump SRAMs move inward to flank the ADC
+gap. clk_adc stays in the south band and is shorter.
+
+Scan
+----
+
+Every flop but those of the OCCs, the clock muxes and the reset synchronizers
+is scan-replaced in the flow and stitched by location into 8 chains that never
+cross a clock tree: chains 0 to 4 on clk_sys, 5 and 6 on clk_adc, and 7 on
+clk_reg. Chain lengths within a domain differ by at most one. No chain ends
+on a synchronizer's first stage. In test_mode each domain's internal reset
+comes straight from its pin, so shifting cannot reset a domain. The scan
+ports stand in the RTL with outputs tied low. The SRAMs' BIST inputs are tied
+inactive and their A_DLY and B_DLY inputs are tied to 1.
