@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import re
 import random
 import sys
 from dataclasses import dataclass, field
@@ -14,7 +15,9 @@ import hpd_model as model  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
-HARMONICS = 6
+# lane count: the package parameter of the RTL build
+PACKAGE = ROOT / "rtl" / "hpd_pkg.sv"
+HARMONICS = int(re.search(r"parameter int HARMONICS = (\d+);", PACKAGE.read_text()).group(1))
 FUNDAMENTAL_STEPS = 5
 START_EPOCH = 40
 TIME_ONE = 1 << 24
@@ -195,7 +198,7 @@ WORKLOAD_HARMONICS = list(range(1, HARMONICS + 1))
 WORKLOAD_AMPLITUDES, WORKLOAD_PHASES = detector(WORKLOAD_HARMONICS, corner=0.25)
 TRACKING_GAINS = [0.06, 0.08, 0.10, 0.14, 0.18, 0.24]
 RATE_GAINS = [g * g / 4 for g in TRACKING_GAINS]
-ACQUIRE_HARMONICS = [1, 20, 21, 23, 25, 27]
+ACQUIRE_HARMONICS = [1, 20, 21, 23, 25, 27, 29, 31][:HARMONICS]
 
 
 def all_cases():

@@ -330,7 +330,7 @@ def run_case(name, injections=(), writeback_last=False):
 ERROR_FLAG = 1
 
 
-@pytest.mark.parametrize("section, lane, bits", [(1, 0, (5,)), (1, 5, (0,)), (2, 3, (46,)), (2, 1, (47,))])
+@pytest.mark.parametrize("section, lane, bits", [(1, 0, (5,)), (1, 3, (0,)), (2, 2, (46,)), (2, 1, (47,))])
 def test_single_errors_change_nothing(long32, section, lane, bits):
     start = case("long32").start_epoch
     clean = long32[4]
@@ -359,13 +359,14 @@ def test_double_error_restarts_lane(workload):
     assert results[:read] == clean[:read]
     hit = results[read]
     assert hit.status & model.STATUS_UNCORRECTABLE and hit.status & model.STATUS_FILLING
-    assert hit.filling == [k == 3 for k in range(6)]
+    assert hit.filling == [k == 3 for k in range(gen_cases.HARMONICS)]
     assert hit.history[3] & ERROR_FLAG
     refill = workload_case.ma1_length + workload_case.ma2_length - 1
     assert all(r.filling[3] for r in results[read:read + refill - 1])
     assert results[read + refill - 1].status == model.STATUS_ACQUIRE
     assert state.error_counts == (0, 1, 0, 0)
-    for r in results[read + refill + 10:]:
+    # rho restarts at 0 after the acquisition, so the drift takes about 30 epochs to settle
+    for r in results[read + refill + 30:]:
         assert abs(time_value(r.tau) - true_time(workload_case, r.epoch)) < 5e-4
 
 

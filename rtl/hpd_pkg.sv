@@ -1,7 +1,7 @@
 package hpd_pkg;
 
   // lanes
-  parameter int HARMONICS = 6;
+  parameter int HARMONICS = 4;
   parameter int LANE_BITS = 3;
 
   // epoch
