@@ -21,6 +21,7 @@
     "rtl/hpd_secded_decode.sv",
     "rtl/hpd_moving_average.sv",
     "rtl/hpd_cordic.sv",
+    "rtl/hpd_multiplier.sv",
     "rtl/hpd_combiner.sv",
     "rtl/hpd_history.sv",
     "rtl/hpd_regport.sv",
@@ -46,8 +47,21 @@
     "files": ["tb/hpd_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=history",
+      "+test=ecc",
+      "+test=reset_sys",
+      "+test=reset_adc",
+      "+test=reset_reg",
+      "+test=reset_min",
+      "+test=acquire",
+      "+test=restart",
+      "+test=fifo",
+      "+test=regs"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/hpd_model.py",
