@@ -53,6 +53,7 @@
       "+test=workload",
       "+test=history",
       "+test=ecc",
+      "+test=ecc_sweep",
       "+test=reset_sys",
       "+test=reset_adc",
       "+test=reset_reg",

@@ -95,7 +95,10 @@ module hpd_adc_regs
     end
   end
 
-  // NCO shadows, each word on its own gated clock
+  // NCO shadows, each word on its own gated clock.
+  // The gates also open during reset: a simulator applies an asynchronous
+  // reset only on an event, and a gated flop would otherwise keep its
+  // power-up value when the reset is already low at time zero.
   for (genvar k = 0; k < HARMONICS; k++) begin : g_lane
     logic        inc_write;
     logic        ofs_write;
@@ -109,14 +112,14 @@ module hpd_adc_regs
 
     hpd_clock_gate u_inc_gate (
       .clk        (clk),
-      .enable     (inc_write),
+      .enable     (inc_write || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (inc_clk)
     );
 
     hpd_clock_gate u_ofs_gate (
       .clk        (clk),
-      .enable     (ofs_write),
+      .enable     (ofs_write || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (ofs_clk)
     );

@@ -48,7 +48,7 @@ module hpd_bridge_target (
       state <= IDLE;
       ack <= 1'b0;
     end else begin
-      unique case (state)
+      case (state)
         IDLE: begin
           if (req_sync) begin
             state <= ACCESS;
@@ -65,6 +65,10 @@ module hpd_bridge_target (
             state <= IDLE;
             ack <= 1'b0;
           end
+        end
+        default: begin
+          state <= IDLE;
+          ack <= 1'b0;
         end
       endcase
     end

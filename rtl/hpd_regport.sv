@@ -111,7 +111,7 @@ module hpd_regport
         armed <= 1'b1;
       end
 
-      unique case (state)
+      case (state)
         IDLE: begin
           if (start) begin
             state <= DECODE;
@@ -140,6 +140,9 @@ module hpd_regport
             sys_req <= 1'b0;
             adc_req <= 1'b0;
           end
+        end
+        default: begin
+          state <= IDLE;
         end
       endcase
     end

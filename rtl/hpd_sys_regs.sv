@@ -218,7 +218,8 @@ module hpd_sys_regs
     end
   end
 
-  // lane settings, one gated clock per register
+  // lane settings, one gated clock per register, also open during reset
+  // so that the gated flops see their reset in simulation
   for (genvar k = 0; k < HARMONICS; k++) begin : g_lane
     logic harm_m_clk;
     logic scale_clk;
@@ -231,28 +232,28 @@ module hpd_sys_regs
 
     hpd_clock_gate u_harm_m_gate (
       .clk        (clk),
-      .enable     (write_strobe && bus_addr == {HARM_M_PAGE, 3'(k)}),
+      .enable     ((write_strobe && bus_addr == {HARM_M_PAGE, 3'(k)}) || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (harm_m_clk)
     );
 
     hpd_clock_gate u_scale_gate (
       .clk        (clk),
-      .enable     (write_strobe && bus_addr == {SCALE_PAGE, 3'(k)}),
+      .enable     ((write_strobe && bus_addr == {SCALE_PAGE, 3'(k)}) || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (scale_clk)
     );
 
     hpd_clock_gate u_gain_t_gate (
       .clk        (clk),
-      .enable     (write_strobe && bus_addr == {GAIN_T_PAGE, 3'(k)}),
+      .enable     ((write_strobe && bus_addr == {GAIN_T_PAGE, 3'(k)}) || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (gain_t_clk)
     );
 
     hpd_clock_gate u_gain_r_gate (
       .clk        (clk),
-      .enable     (write_strobe && bus_addr == {GAIN_R_PAGE, 3'(k)}),
+      .enable     ((write_strobe && bus_addr == {GAIN_R_PAGE, 3'(k)}) || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (gain_r_clk)
     );

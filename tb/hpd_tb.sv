@@ -620,6 +620,7 @@ module hpd_tb;
   bit ack_before = 0;
   bit reset_in_transfer = 0;
   longint release_ps = 0;
+  int release_delay = 0;
 
   always @(posedge clk_reg)
     reg_posedges++;
@@ -645,7 +646,8 @@ module hpd_tb;
             ack_data = reg_rdata;
             ack_ps = now_ps() - longint'(reg_half_ns * 1000.0);
             answer_cycles = reg_posedges - request_posedge;
-            reg_req = 0;
+            if (release_delay == 0)
+              reg_req = 0;
             request_pending = 0;
             ack_count++;
           end
@@ -763,6 +765,11 @@ module hpd_tb;
     reg_req = 1;
 
     wait (ack_count != count);
+    if (release_delay > 0) begin
+      repeat (release_delay)
+        @(negedge clk_reg);
+      reg_req = 0;
+    end
     read_data = ack_data;
     acknowledge_ps = ack_ps;
     acknowledge_records = record_count;
@@ -1253,17 +1260,26 @@ module hpd_tb;
   int window_last [0:15];
   bit window_error [0:15];
   int window_count = 0;
+  int injection_floor = 0;
 
+  // The injected word is the lane's first new-sample write after the arming lands. Epochs whose records
+  // came more than 1,500 ns before the request were written before it, and epochs that end after the
+  // acknowledge are written after it, which bounds the epochs whose read shows the error.
   task automatic inject(input int section, input int lane, input int bit_a, input int bit_b, input bit two,
                         input bit expect_error);
     logic [31:0] value;
     logic [31:0] readback;
     int length = section == 0 ? case_length1 : case_length2;
+    int first;
     value = (32'(two) << 17) | (32'(bit_b) << 11) | (32'(bit_a) << 5) | (32'(lane) << 2) | (32'(section) << 1) | 1;
     reg_write(ADDR_ECC_INJECT, value);
-    window_first[window_count] = epoch_of_record(request_records) + length;
+    first = injection_floor;
+    while (first < acknowledge_epochs && epoch_end_ps[first] <= request_ps - LATENCY_LIMIT_PS)
+      first++;
+    window_first[window_count] = first + length;
     window_last[window_count] = acknowledge_epochs + length;
     window_error[window_count] = expect_error;
+    window_count++;
     for (int i = 0; i < 8; i++) begin
       reg_read(ADDR_ECC_INJECT, readback);
       if (!readback[0])
@@ -1273,8 +1289,36 @@ module hpd_tb;
       fail("ECC_INJECT stays armed");
     if (readback[31:1] != value[31:1])
       fail($sformatf("ECC_INJECT reads %h after the injection of %h", readback, value));
-    wait_record(record_of_epoch(acknowledge_epochs), 4.0 * EPOCH_NS, "injection");
-    window_count++;
+    wait_epoch_settled(window_last[window_count-1] - length);
+  endtask
+
+  // once an epoch is this old, its record has come and no later injection can reach it
+  task automatic wait_epoch_settled(input int epoch);
+    wait_epoch(epoch, "injection");
+    while (now_ps() < epoch_end_ps[epoch] + LATENCY_LIMIT_PS)
+      @(negedge clk_reg);
+  endtask
+
+  task automatic wait_epoch(input int epoch, input string what);
+    longint deadline = now_ps() + (epoch - epoch_count + 4) * EPOCH_PS;
+    while (epoch_count <= epoch && now_ps() < deadline)
+      @(negedge clk_reg);
+    if (epoch_count <= epoch)
+      fail($sformatf("%s: epoch %0d did not end", what, epoch));
+  endtask
+
+  // history of one epoch: the error and filling flags only on the given lane
+  task automatic check_lane_flags(input int record, input int lane, input bit refill, input string what);
+    logic [31:0] low_word;
+    logic [31:0] high_word;
+    reg_write(ADDR_HIST_INDEX, (record_since_reset[record] % 64) << 3);
+    for (int k = 0; k < harmonics; k++) begin
+      reg_read(ADDR_HIST_DATA_LO, low_word);
+      reg_read(ADDR_HIST_DATA_HI, high_word);
+      if (low_word[5:3] != 3'(k) || low_word[0] != (k == lane) || low_word[2] != (k == lane && refill))
+        fail($sformatf("%s error on lane %0d: history of record %0d lane %0d has flags %h", what, lane, record, k,
+                       low_word[5:0]));
+    end
   endtask
 
   task automatic run_ecc();
@@ -1283,38 +1327,44 @@ module hpd_tb;
     int acquired;
     int seen;
     int hits;
-    int double_epoch;
+    int corrected_record;
     int double_record;
     logic [31:0] value;
     start_case_run("long32", start_epoch);
     compare_mask = STATUS_COMPARED & ~8'h08;
-    if (case_length2 < 2 || case_length1 < 8)
-      fail("case long32 needs N1 of at least 8 and N2 of at least 2");
+    injection_floor = start_epoch;
+    if (case_length2 < 2 || case_length1 < 8 || case_record_count < case_length1 + 58)
+      fail("case long32 needs N1 of at least 8, N2 of at least 2 and N1 + 58 records");
     acquired = case_length1 + case_length2 - 2;
-    wait_case_record(acquired + 1, "ecc acquisition", index);
-    if (index < 0)
-      return;
     for (int i = 0; i < 4; i++)
-      reg_expect(ADDR_ECC_MA1_SINGLE + 8'(i), 0, "error counters after the fill");
+      reg_expect(ADDR_ECC_MA1_SINGLE + 8'(i), 0, "error counters after reset");
 
-    // single errors, then bit 47
+    // Section 1 errors go in while it fills, so that a corrected word written back over the new sample at
+    // N = 32 is read again while records are still compared.
+    wait_epoch(start_epoch + 1, "ecc start");
     inject(0, 0, 0, 0, 0, 1);
     inject(0, harmonics / 2, 17, 0, 0, 1);
     inject(0, harmonics - 1, 46, 0, 0, 1);
+    reg_expect(ADDR_ECC_MA1_SINGLE, 0, "section 1 errors before their words are read");
+    wait_case_record(acquired + 1, "ecc acquisition", index);
+    if (index < 0)
+      return;
+
+    // section 2 errors once section 1 reads are over, then bit 47
+    wait_epoch_settled(window_last[2] - case_length2);
     inject(1, 1, 5, 0, 0, 1);
     inject(1, 3, 32, 0, 0, 1);
     inject(1, harmonics - 1, 40, 0, 0, 1);
-    reg_expect(ADDR_ECC_MA1_SINGLE, 0, "section 1 errors before their words are read");
     inject(1, 2, 47, 0, 0, 0);
     wait_record(record_of_epoch(window_last[window_count-1]) + 1, 8.0 * EPOCH_NS, "section 2 reads");
-    reg_expect(ADDR_ECC_MA2_SINGLE, 3, "section 2 single errors");
-    wait_record(record_of_epoch(window_last[2]) + 1, 40.0 * EPOCH_NS, "section 1 reads");
     reg_expect(ADDR_ECC_MA1_SINGLE, 3, "section 1 single errors");
+    reg_expect(ADDR_ECC_MA2_SINGLE, 3, "section 2 single errors");
     reg_expect(ADDR_ECC_MA1_DOUBLE, 0, "section 1 double errors");
     reg_expect(ADDR_ECC_MA2_DOUBLE, 0, "section 2 double errors");
 
     // corrected flag per injection
     seen = record_count;
+    corrected_record = -1;
     for (int w = 0; w < window_count; w++)
       for (int v = w + 1; v < window_count; v++)
         if (window_error[w] && window_error[v]
@@ -1335,12 +1385,17 @@ module hpd_tb;
     for (int w = 0; w < window_count; w++) begin
       hits = 0;
       for (int e = window_first[w]; e <= window_last[w]; e++)
-        if (record_of_epoch(e) < seen && record_word[record_of_epoch(e)][CORRECTED])
+        if (record_of_epoch(e) < seen && record_word[record_of_epoch(e)][CORRECTED]) begin
           hits++;
+          if (w == 5)
+            corrected_record = record_of_epoch(e);
+        end
       if (window_error[w] && hits != 1)
         fail($sformatf("injection %0d: %0d records carry corrected in epochs %0d to %0d", w, hits, window_first[w],
                        window_last[w]));
     end
+    if (corrected_record >= 0)
+      check_lane_flags(corrected_record, harmonics - 1, 0, "single");
 
     // clear on write
     reg_write(ADDR_ECC_MA1_SINGLE, $urandom);
@@ -1348,8 +1403,9 @@ module hpd_tb;
     reg_write(ADDR_ECC_MA2_SINGLE, $urandom);
     reg_expect(ADDR_ECC_MA2_SINGLE, 0, "ECC_MA2_SINGLE after clear");
 
-    // double error and refill
-    compare_stop_epoch = epoch_of_record(record_count) + case_length2;
+    // double error and refill, late enough that words written back over new samples are read again first
+    wait_epoch(window_last[2] + case_length1, "second reads of section 1");
+    compare_stop_epoch = epoch_count + case_length2 - 3;
     inject(1, 2, 9, 30, 1, 1);
     wait_record(record_of_epoch(window_last[window_count-1]) + 1, 8.0 * EPOCH_NS, "double error");
     double_record = -1;
@@ -1372,7 +1428,47 @@ module hpd_tb;
     reg_expect(ADDR_ECC_MA2_SINGLE, 0, "section 2 single errors after the double error");
     reg_expect(ADDR_ECC_MA1_DOUBLE, 0, "section 1 double errors after the double error");
     check_refill(double_record, case_length2 - 1, case_length2 - 1, "refill after the double error");
+    check_lane_flags(double_record, 2, 1, "double");
     note($sformatf("double error in epoch %0d, %0d case records compared", epoch_of_record(double_record), compared));
+  endtask
+
+  // Every code position of both sections, one arming at a time, while records are compared exactly.
+  // A section 2 word written while section 1 fills is never read, so that section starts later.
+  task automatic run_ecc_sweep();
+    int start_epoch;
+    int last_epoch = 0;
+    int tries;
+    logic [31:0] value;
+    logic [31:0] readback;
+    start_case_run("workload", start_epoch);
+    compare_mask = STATUS_COMPARED & ~8'h08;
+    wait_epoch(start_epoch + 1, "sweep start");
+    for (int section = 0; section < 2; section++) begin
+      if (section == 1)
+        wait_epoch(start_epoch + case_length1, "section 2 sweep start");
+      for (int position = 0; position < 47; position++) begin
+        value = (32'(position) << 5) | (32'(position % harmonics) << 2) | (32'(section) << 1) | 32'h1;
+        reg_write(ADDR_ECC_INJECT, value);
+        tries = 0;
+        do begin
+          reg_read(ADDR_ECC_INJECT, readback);
+          tries++;
+        end while (readback[0] && tries < 8);
+        if (readback[0])
+          fail($sformatf("ECC_INJECT stays armed for section %0d position %0d", section + 1, position));
+        last_epoch = acknowledge_epochs;
+      end
+    end
+    last_epoch += case_length1 > case_length2 ? case_length1 : case_length2;
+    wait_epoch(last_epoch, "sweep reads");
+    if (compare_state != COMPARE_RUN)
+      fail("the sweep ran past the compared records");
+    wait_record(record_of_epoch(last_epoch) + 1, 4.0 * EPOCH_NS, "sweep reads");
+    reg_expect(ADDR_ECC_MA1_SINGLE, 47, "section 1 single errors after the sweep");
+    reg_expect(ADDR_ECC_MA2_SINGLE, 47, "section 2 single errors after the sweep");
+    reg_expect(ADDR_ECC_MA1_DOUBLE, 0, "section 1 double errors after the sweep");
+    reg_expect(ADDR_ECC_MA2_DOUBLE, 0, "section 2 double errors after the sweep");
+    note($sformatf("sweep read by epoch %0d, %0d case records compared", last_epoch, compared));
   endtask
 
   // case start through the acquisition
@@ -1684,6 +1780,22 @@ module hpd_tb;
     note($sformatf("%0d reset trials", trials));
   endtask
 
+  // a write that restarts lanes, and the refill that follows within three records
+  task automatic restart_refill(input logic [7:0] address, input logic [31:0] value, input int low, input int high,
+                                input string what);
+    int first;
+    reg_write(address, value);
+    first = request_records;
+    wait_record(first + 3, 5.0 * EPOCH_NS, what);
+    while (first < request_records + 3 && first < record_count - 1 && !record_word[first][FILLING])
+      first++;
+    if (!record_word[first][FILLING]) begin
+      fail($sformatf("%s: no filling record follows", what));
+      return;
+    end
+    check_refill(first, low, high, what);
+  endtask
+
   task automatic run_restart();
     int acquired;
     int start_epoch;
@@ -1705,20 +1817,33 @@ module hpd_tb;
     if (compare_state != COMPARE_RUN)
       fail("the comparison stopped after shadow writes");
 
-    // MA1_LENGTH restart
+    // length writes restart their section
     compare_stop_epoch = epoch_of_record(record_count);
-    reg_write(ADDR_MA1_LENGTH, case_register(ADDR_MA1_LENGTH));
-    first = request_records;
-    wait_record(first + 2, 4.0 * EPOCH_NS, "MA1_LENGTH restart");
-    while (first < record_count - 1 && first < request_records + 2 && !record_word[first][FILLING])
-      first++;
-    if (!record_word[first][FILLING])
-      fail("no filling record after the write of MA1_LENGTH");
-    check_refill(first, case_length1 + case_length2 - 2, case_length1 + case_length2 - 1, "refill after MA1_LENGTH");
+    restart_refill(ADDR_MA1_LENGTH, case_length1 - 1, case_length1 + case_length2 - 2,
+                   case_length1 + case_length2 - 1, "MA1_LENGTH rewritten");
+    restart_refill(ADDR_MA1_LENGTH, 16, 17 + case_length2 - 2, 17 + case_length2 - 1, "MA1_LENGTH of 17");
+    restart_refill(ADDR_MA2_LENGTH, case_length2 - 1, case_length2 - 1, case_length2, "MA2_LENGTH rewritten");
 
-    // case shadows and start again
+    // With N = 1 section 1 is full at once, so section 2 goes on and nothing is flagged.
+    reg_write(ADDR_MA1_LENGTH, 0);
+    first = request_records;
+    wait_record(first + 3, 5.0 * EPOCH_NS, "MA1_LENGTH of 1");
+    for (int r = first; r <= first + 3 && r < record_count; r++)
+      if (record_word[r][FILLING] || record_word[r][ACQUIRE])
+        fail($sformatf("record %0d after MA1_LENGTH of 1 is flagged (%s)", r, record_text(record_word[r])));
+    restart_refill(ADDR_MA1_LENGTH, case_length1 - 1, case_length1 + case_length2 - 2,
+                   case_length1 + case_length2 - 1, "MA1_LENGTH back to the case");
+
+    // one start for a write close to an epoch boundary
     reg_write(increment, case_register(increment));
     reg_write(offset_address, case_register(offset_address));
+    port_acquire();
+    wait_epoch_sample(56, 59);
+    port_release();
+    restart_refill(ADDR_NCO_START, 1, case_length1 + case_length2 - 2, case_length1 + case_length2 - 2,
+                   "NCO_START at an epoch boundary");
+
+    // the case again
     compare_stop_epoch = 1 << 30;
     start_nco(-1, start_epoch);
     wait_case_record(case_length1 + case_length2 + 1, "after the restart", index);
@@ -1937,6 +2062,20 @@ module hpd_tb;
     reg_read(ADDR_HIST_DATA_HI, value);
     reg_expect(ADDR_HIST_INDEX, 1, "HIST_INDEX advances by one lane");
 
+    // A request still held after its acknowledge must not be taken again.
+    release_delay = 6;
+    reg_write(ADDR_HIST_INDEX, 32'd5 << 3);
+    reg_read(ADDR_HIST_DATA_LO, value);
+    reg_read(ADDR_HIST_DATA_HI, value);
+    pattern = $urandom;
+    reg_write(ADDR_SCRATCH, pattern);
+    reg_read(ADDR_SCRATCH, value);
+    check_adc_epoch("held request");
+    release_delay = 0;
+    if (value != pattern)
+      fail($sformatf("SCRATCH reads %h with held requests, expected %h", value, pattern));
+    reg_expect(ADDR_HIST_INDEX, (32'd5 << 3) | 32'd1, "HIST_INDEX after a held HIST_DATA_HI request");
+
     // reg_rdata held while idle
     reg_read(ADDR_ID, value);
     repeat (20)
@@ -1977,6 +2116,7 @@ module hpd_tb;
       "workload": set_run(1237, 300.0);
       "history": set_run(2681, 600.0);
       "ecc": set_run(3943, 250.0);
+      "ecc_sweep": set_run(5563, 300.0);
       "reset_sys": set_run(5119, 250.0);
       "reset_adc": set_run(6377, 250.0);
       "reset_reg": set_run(7731, 200.0);
@@ -1993,6 +2133,7 @@ module hpd_tb;
       "workload": run_workload();
       "history": run_history();
       "ecc": run_ecc();
+      "ecc_sweep": run_ecc_sweep();
       "reset_sys": run_reset_sys();
       "reset_adc": run_reset_adc();
       "reset_reg": run_reset_reg();
