@@ -279,11 +279,12 @@ def test_filling_keeps_combiner_acquiring():
 
 
 def test_acquire_case_records():
-    _, _, _, _, results = gen_cases.simulate(case("acquire"))
+    acquire_case = case("acquire")
+    _, _, _, _, results = gen_cases.simulate(acquire_case)
     acquisitions = [r for r in results if r.status & 0x3 == model.STATUS_ACQUIRE]
     assert len(acquisitions) == 1
     first = results.index(acquisitions[0])
-    assert first == 8 + 8 - 2
+    assert first == acquire_case.ma1_length + acquire_case.ma2_length - 2
     assert acquisitions[0].counts[1] in (5, 6)
     for r in results[first:]:
         assert abs(time_value(r.tau) - 0.3) < 1e-4
