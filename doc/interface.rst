@@ -125,6 +125,25 @@ Ports
 Test ports are used only in the shift and capture modes. In function mode
 test_mode, scan_en and test_shot are held at 0 and clk_scan is held low.
 
+Test modes
+----------
+
+In shift (``test_mode`` = 1, ``scan_en`` = 1) every scan flop is clocked by
+clk_scan, and the chains run from ``scan_in`` to ``scan_out``. In capture
+(``test_mode`` = 1, ``scan_en`` = 0) the clk_sys and clk_adc domains are
+clocked only by their on-chip clock controllers, and the clk_reg domain by
+clk_scan. In both test modes each domain's reset comes straight from its
+pin. The tester holds clk_scan low while ``scan_en`` changes.
+
+A rising edge of ``test_shot`` in capture fires the controller that
+``test_shot_sel`` selects (1 for clk_sys, 0 for clk_adc). That controller
+passes exactly two full pulses of its functional clock, the first of them
+on the third to fifth rising edge of that clock after ``test_shot`` rises,
+and then stays closed until ``test_shot`` has been low and rises again.
+The other controller passes nothing. ``test_shot_sel`` must be static while
+``test_shot`` is high, and ``test_shot`` is ignored while ``scan_en`` is
+high.
+
 Link pass-through
 -----------------
 
