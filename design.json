@@ -35,7 +35,7 @@
     {"port": "clk_sys", "period_ns": 7.0, "target_ns": 7.0},
     {"port": "clk_adc", "period_ns": 10.0, "target_ns": 10.0},
     {"port": "clk_reg", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 40.0}
+    {"port": "clk_scan", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_sys_n", "active": "low", "sync": false},
   "more_resets": [

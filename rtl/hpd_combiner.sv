@@ -57,23 +57,34 @@ module hpd_combiner
     logic                 uncorrectable;
   } lane_tag_t;
 
-  function automatic logic [LANE_BITS-1:0] next_slot(input logic [LANE_BITS-1:0] slot);
-    return (slot == LANE_BITS'(DEPTH - 1)) ? '0 : slot + 1'b1;
+  function automatic int index_bits(input int count);
+    int bits;
+    bits = 1;
+    while ((1 << bits) < count) begin
+      bits++;
+    end
+    return bits;
+  endfunction
+
+  localparam int SLOT_BITS = index_bits(DEPTH);
+
+  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
+    return (slot == SLOT_BITS'(DEPTH - 1)) ? '0 : slot + 1'b1;
   endfunction
 
   // admission by credit
   logic               accept;
   logic               pop;
-  logic [LANE_BITS:0] admitted;
+  logic [SLOT_BITS:0] admitted;
 
   assign accept = in_valid && in_ready;
-  assign in_ready = (admitted < (LANE_BITS + 1)'(DEPTH));
+  assign in_ready = (admitted < (SLOT_BITS + 1)'(DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       admitted <= '0;
     end else begin
-      admitted <= admitted + (LANE_BITS + 1)'(accept) - (LANE_BITS + 1)'(pop);
+      admitted <= admitted + (SLOT_BITS + 1)'(accept) - (SLOT_BITS + 1)'(pop);
     end
   end
 
@@ -95,10 +106,10 @@ module hpd_combiner
   // when the CORDIC returns it. Both come in order, so they meet in one slot.
   lane_tag_t            tag_entry [DEPTH];
   logic [19:0]          phase_entry [DEPTH];
-  logic [LANE_BITS-1:0] tag_slot;
-  logic [LANE_BITS-1:0] phase_slot;
-  logic [LANE_BITS-1:0] head_slot;
-  logic [LANE_BITS:0]   phases_ready;
+  logic [SLOT_BITS-1:0] tag_slot;
+  logic [SLOT_BITS-1:0] phase_slot;
+  logic [SLOT_BITS-1:0] head_slot;
+  logic [SLOT_BITS:0]   phases_ready;
   lane_tag_t            incoming;
   lane_tag_t            head;
   logic [19:0]          head_phase;
@@ -134,7 +145,7 @@ module hpd_combiner
       if (pop) begin
         head_slot <= next_slot(head_slot);
       end
-      phases_ready <= phases_ready + (LANE_BITS + 1)'(phase_valid) - (LANE_BITS + 1)'(pop);
+      phases_ready <= phases_ready + (SLOT_BITS + 1)'(phase_valid) - (SLOT_BITS + 1)'(pop);
     end
   end
 

@@ -1,12 +1,12 @@
 // Shared multiply-add of the combiner
 //
 // Computes a * b + d + carry_in modulo 2^P_WIDTH, with a signed and b
-// unsigned, three cycles after the operands are presented. With a_hold set
-// the previous a is used again. We register the
-// operands, recode b in radix-4 Booth digits, and reduce the partial products,
-// d and one constant row through a carry-save tree in the second cycle. The
-// third cycle is the carry-propagate adder. Bits below OUT_LSB are only
-// needed for their carries, so they are not brought out.
+// unsigned, three cycles after the operands are presented, and with a_hold
+// set it uses the previous a again. The operands are registered, b is recoded
+// in radix-4 Booth digits, and the partial products, d and one constant row
+// are reduced by a carry-save tree in the second cycle. The third cycle is
+// the carry-propagate adder. Bits below OUT_LSB only matter for their carries,
+// so they are not brought out.
 module hpd_multiplier #(
   parameter int A_WIDTH = 42,
   parameter int B_WIDTH = 25,

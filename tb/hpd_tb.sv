@@ -159,6 +159,9 @@ module hpd_tb;
   real adc_phase_ns = 1.237;
   real reg_phase_ns = 3.5;
   bit sys_clock_enable = 1;
+  bit reg_clock_enable = 1;
+  real scan_half_ns = 20.0;
+  bit scan_clock_enable = 0;
 
   initial begin : sys_clock
     wait (clocks_started);
@@ -184,10 +187,21 @@ module hpd_tb;
     wait (clocks_started);
     #(reg_phase_ns);
     forever begin
-      clk_reg = 1;
+      clk_reg = reg_clock_enable;
       #(reg_half_ns);
       clk_reg = 0;
       #(reg_half_ns);
+    end
+  end
+
+  // clk_scan stops low
+  initial begin : scan_clock
+    forever begin
+      wait (scan_clock_enable);
+      #(scan_half_ns);
+      clk_scan = scan_clock_enable;
+      #(scan_half_ns);
+      clk_scan = 0;
     end
   end
 
@@ -2082,6 +2096,233 @@ module hpd_tb;
       @(negedge clk_reg);
     if (reg_rdata != value)
       fail("reg_rdata not held between acknowledges");
+
+    run_capture();
+  endtask
+
+  // capture mode
+  // A clk_adc controller that also fired on the 32 clk_sys shots would add 64 samples, which moves
+  // ADC_EPOCH off its expected value.
+  localparam int SYS_SHOTS = 32;
+  localparam int ADC_SHOTS = 48;
+  localparam int SHOT_HIGH_EDGES = 8;
+  localparam int SHOT_LOW_EDGES = 6;
+  localparam int HELD_SHOT_EDGES = 40;
+  // Pulses that need not show as samples yet: up to three before sample 0, and the lag of the block's
+  // own epoch boundary.
+  localparam int CAPTURE_SAMPLE_SLACK = LAG_SAMPLES + 3;
+  localparam int CAPTURE_EPOCH = 1;
+
+  int sys_pin_edges = 0;
+  logic [143:0] link_at_edge [0:255];
+  logic [143:0] stage_first = 0;
+  logic [143:0] stage_second = 0;
+  bit stage_known = 0;
+  bit link_hold_check = 0;
+  int adc_shots_started = 0;
+  int adc_shots_done = 0;
+  int capture_request_pulses = 0;
+  int capture_ack_pulses = 0;
+  int capture_answer_cycles = 0;
+
+  always @(posedge clk_sys) begin : sys_pin_log
+    sys_pin_edges++;
+    link_at_edge[sys_pin_edges % 256] = link_in_data;
+  end
+
+  always @(negedge clk_sys) begin : link_hold
+    if (link_hold_check && link_out_data != stage_second) begin
+      fail($sformatf("link_out_data moved to %h during clk_adc shots", link_out_data));
+      link_hold_check = 0;
+    end
+  end
+
+  // The link stages see only the controller's pulses. Two pulses from the third to fifth edge after
+  // test_shot rises leave stage 2 holding the word of the first pulse, and nothing moves after that.
+  task automatic sys_shot(input int high_edges, input string what);
+    int span = high_edges + SHOT_LOW_EDGES;
+    int start;
+    int first_pulse = 0;
+    bit match;
+    logic [143:0] expected;
+    logic [143:0] seen [0:63];
+    string moves = "";
+    @(negedge clk_sys);
+    #(sys_half_ns / 2.0);
+    start = sys_pin_edges;
+    test_shot = 1;
+    for (int n = 1; n <= span; n++) begin
+      @(negedge clk_sys);
+      seen[n] = link_out_data;
+      if (n == high_edges)
+        test_shot = 0;
+    end
+
+    for (int p = 3; p <= 5 && first_pulse == 0; p++) begin
+      match = 1;
+      for (int n = 1; n <= span; n++) begin
+        expected = n < p ? stage_second : n == p ? stage_first : link_at_edge[(start + p) % 256];
+        if (seen[n] != expected && !(n == p && !stage_known))
+          match = 0;
+      end
+      if (match)
+        first_pulse = p;
+    end
+
+    if (first_pulse > 0) begin
+      stage_second = link_at_edge[(start + first_pulse) % 256];
+      stage_first = link_at_edge[(start + first_pulse + 1) % 256];
+      stage_known = 1;
+    end else begin
+      seen[0] = stage_second;
+      for (int n = 1; n <= span; n++)
+        if (seen[n] != seen[n-1])
+          moves = $sformatf("%s %0d", moves, n);
+      if (moves == "")
+        fail($sformatf("%s: link_out_data did not move, expected two pulses from the third to fifth edge", what));
+      else
+        fail($sformatf("%s: link_out_data moved after clk_sys edges%s of the shot, expected two pulses from %s",
+                       what, moves, "the third to fifth edge"));
+      stage_second = seen[span];
+      stage_known = 0;
+    end
+  endtask
+
+  task automatic adc_shot();
+    @(posedge clk_adc);
+    #(adc_half_ns / 2.0);
+    test_shot = 1;
+    adc_shots_started++;
+    repeat (SHOT_HIGH_EDGES)
+      @(posedge clk_adc);
+    #(adc_half_ns / 2.0);
+    test_shot = 0;
+    repeat (SHOT_LOW_EDGES)
+      @(posedge clk_adc);
+    adc_shots_done++;
+  endtask
+
+  // In capture the port runs on clk_scan. A clk_adc bank register answers only while its domain gets
+  // pulses, so with fire_adc set the shots go on until the acknowledge and a few beyond it, to let the
+  // handshake return to idle.
+  task automatic capture_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                input bit fire_adc, output logic [31:0] read_data);
+    bit done = 0;
+    int cycles = 0;
+    read_data = 0;
+    @(negedge clk_scan);
+    reg_addr = address;
+    reg_we = write;
+    reg_wdata = data;
+    reg_req = 1;
+    capture_request_pulses = 2 * adc_shots_done;
+    fork
+      begin
+        while (!done) begin
+          @(negedge clk_scan);
+          cycles++;
+          if (reg_ack) begin
+            read_data = reg_rdata;
+            capture_ack_pulses = 2 * adc_shots_started;
+            done = 1;
+          end else if (cycles > TRANSFER_LIMIT_CYCLES) begin
+            capture_ack_pulses = 2 * adc_shots_started;
+            fail($sformatf("no reg_ack within %0d clk_scan cycles for address %02h in capture", TRANSFER_LIMIT_CYCLES,
+                           address));
+            done = 1;
+          end
+        end
+        reg_req = 0;
+      end
+      if (fire_adc) begin
+        while (!done)
+          adc_shot();
+        repeat (3)
+          adc_shot();
+      end
+    join
+    capture_answer_cycles = cycles;
+  endtask
+
+  task automatic run_capture();
+    logic [31:0] value;
+    logic [31:0] pattern = $urandom;
+    int low;
+    int high;
+    int first;
+
+    // enter capture with every domain in reset
+    wait_port_idle();
+    @(negedge clk_reg);
+    #(reg_half_ns / 2.0);
+    move_off_edges(RESET_NS);
+    checking = 0;
+    reg_clock_enable = 0;
+    assert_resets(1, 1, 1);
+    test_mode = 1;
+    test_shot_sel = 1;
+    scan_clock_enable = 1;
+    #(RESET_NS);
+    release_resets();
+    stage_first = 0;
+    stage_second = 0;
+    stage_known = 1;
+
+    // clk_reg domain on clk_scan
+    capture_access(1, ADDR_SCRATCH, pattern, 0, value);
+    capture_access(0, ADDR_SCRATCH, 0, 0, value);
+    if (value != pattern)
+      fail($sformatf("SCRATCH reads %h in capture, expected %h", value, pattern));
+    if (capture_answer_cycles > LOCAL_ANSWER_CYCLES)
+      fail($sformatf("SCRATCH answered in %0d clk_scan cycles in capture", capture_answer_cycles));
+
+    // clk_sys shots
+    sys_shot(HELD_SHOT_EDGES, "clk_sys shot with test_shot held high");
+    for (int i = 1; i < SYS_SHOTS; i++)
+      sys_shot(SHOT_HIGH_EDGES, $sformatf("clk_sys shot %0d", i));
+
+    // clk_adc shots, counted by ADC_EPOCH
+    repeat (SHOT_LOW_EDGES)
+      @(posedge clk_adc);
+    test_shot_sel = 0;
+    repeat (SHOT_LOW_EDGES)
+      @(posedge clk_adc);
+    link_hold_check = 1;
+    repeat (ADC_SHOTS)
+      adc_shot();
+    capture_access(0, ADDR_ADC_EPOCH, 0, 1, value);
+    link_hold_check = 0;
+    low = (capture_request_pulses - CAPTURE_SAMPLE_SLACK) / 64;
+    high = capture_ack_pulses / 64;
+    note($sformatf("ADC_EPOCH reads %0d in capture after %0d to %0d clk_adc pulses, %0d clk_scan cycles", value,
+                   capture_request_pulses, capture_ack_pulses, capture_answer_cycles));
+    if (low != CAPTURE_EPOCH || high != CAPTURE_EPOCH)
+      fail($sformatf("%0d to %0d clk_adc pulses in capture do not give ADC_EPOCH %0d with a margin",
+                     capture_request_pulses, capture_ack_pulses, CAPTURE_EPOCH));
+    if (value != CAPTURE_EPOCH)
+      fail($sformatf("ADC_EPOCH reads %0d after %0d to %0d clk_adc pulses in capture, expected %0d", value,
+                     capture_request_pulses, capture_ack_pulses, CAPTURE_EPOCH));
+
+    // back to function mode through a reset of every domain
+    scan_clock_enable = 0;
+    #(2.0 * scan_half_ns);
+    move_off_edges(RESET_NS);
+    assert_resets(1, 1, 1);
+    test_mode = 0;
+    reg_clock_enable = 1;
+    checking = 1;
+    #(RESET_NS);
+    release_resets();
+    first = record_count;
+    repeat (3)
+      @(negedge clk_reg);
+    reg_write(ADDR_SCRATCH, pattern);
+    reg_expect(ADDR_SCRATCH, pattern, "SCRATCH after capture");
+    reg_expect(ADDR_MA1_LENGTH, 31, "MA1_LENGTH after capture");
+    check_adc_epoch("after capture");
+    wait_record(first, 6.0 * EPOCH_NS, "first record after capture");
+    if (record_count > first && !record_word[first][FILLING])
+      fail($sformatf("first record after capture: %s", record_text(record_word[first])));
   endtask
 
   // clk_adc phase and watchdog
