@@ -231,8 +231,8 @@ def all_cases():
         ),
         gains_time=[0.02, 0.25, 0.25, 0.25, 0.25, 0.25],
         gains_rate=[0.0] * HARMONICS,
-        ma1_length=17,
-        ma2_length=1,
+        ma1_length=1,
+        ma2_length=17,
         records=40,
     )
     long32 = Case(
