@@ -72,7 +72,7 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hpd_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hpd_common.sdc", "constraints/hpd_func.sdc"]},
   "goal": {"figure": "bench_record_interval_ps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,113 @@
+# Estevan-HPD build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+NUM_CORES := 8
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+.PHONY: all
+all: place timing
+
+# ------------------------------------------------------------------------------
+# Physical flow through placement
+# ------------------------------------------------------------------------------
+# Each stage runs when the hash of its inputs changes (scripts, constraints, kit views,
+# tool versions and the previous stage's result), so a fresh checkout reuses build/.
+
+export FLOW_BUILD := $(CURDIR)/build/flow
+STAMPS := $(FLOW_BUILD)/stamps
+ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/hpd/base
+STAMP = scripts/flow/stamp.sh
+
+KIT_VIEWS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/setRC.tcl \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+YOSYS_VERSION = $(shell yosys -V)
+OPENROAD_VERSION = $(shell openroad -version)
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_COMMON := flow/settings.tcl flow/views.tcl
+CONSTRAINTS := constraints/hpd_common.sdc constraints/hpd_func.sdc constraints/hpd_shift.sdc constraints/hpd_capture.sdc
+MODES := func shift capture
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth: $(RTL) flow/config.mk constraints/hpd_common.sdc FORCE
+	@$(STAMP) $@ --text "$(YOSYS_VERSION)" $(RTL) flow/config.mk constraints/hpd_common.sdc $(KIT_VIEWS)
+$(STAMPS)/floorplan: $(FLOW_BUILD)/synth.v FORCE
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/floorplan.tcl flow/pin_order.tcl $(FLOW_COMMON) \
+	  constraints/hpd_common.sdc constraints/hpd_func.sdc $(KIT_VIEWS)
+$(STAMPS)/scan: $(FLOW_BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/scan.tcl $(FLOW_COMMON)
+$(STAMPS)/pdn: $(FLOW_BUILD)/scan.odb FORCE
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/pdn.tcl $(FLOW_COMMON)
+$(STAMPS)/place: $(FLOW_BUILD)/pdn.odb FORCE
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/place.tcl flow/scan_chains.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(STAMPS)/timing: $(FLOW_BUILD)/place.odb FORCE
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/report_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+
+# Synthesis in OpenROAD-flow-scripts. TMPDIR is short because ABC hangs on a long one without a terminal.
+.PHONY: synth
+synth: $(FLOW_BUILD)/synth.v
+$(FLOW_BUILD)/synth.v: $(STAMPS)/synth
+	mkdir -p $(FLOW_BUILD)/reports
+	TMPDIR=/tmp /usr/bin/time -f "synth %e s" -o $(FLOW_BUILD)/reports/synth.time \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(FLOW_BUILD)/orfs NUM_CORES=$(NUM_CORES) do-yosys-canonicalize do-yosys > $(FLOW_BUILD)/synth.log 2>&1
+	cp $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/hpd/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+.PHONY: floorplan scan pdn place
+floorplan: $(FLOW_BUILD)/floorplan.odb
+scan: $(FLOW_BUILD)/scan.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+place: $(FLOW_BUILD)/place.odb
+
+$(FLOW_BUILD)/%.odb: $(STAMPS)/%
+	mkdir -p $(FLOW_BUILD)/reports
+	/usr/bin/time -f "$* %e s" -o $(FLOW_BUILD)/reports/$*.time $(OPENROAD) flow/$*.tcl > $(FLOW_BUILD)/$*.log 2>&1
+
+# Placed timing at the slow corner, one report per mode
+.PHONY: timing
+timing: $(FLOW_BUILD)/reports/timing.done
+$(FLOW_BUILD)/reports/timing.done: $(STAMPS)/timing
+	for mode in $(MODES); do \
+	  TIMING_MODE=$$mode /usr/bin/time -f "timing_$$mode %e s" -o $(FLOW_BUILD)/reports/timing_$$mode.time \
+	    $(OPENROAD) flow/report_timing.tcl > $(FLOW_BUILD)/timing_$$mode.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Flow through placement, the placed design against its constraints and floorplan targets,
+# the rejected bad inputs and the early sign-off run
+.PHONY: ci-place
+ci-place:
+	tests/flow/ci_place.sh
+
+# Reference model's unit tests, the committed cases against a fresh model run,
+# and the sign-off's function checks on the RTL and the testbench
+.PHONY: ci-function
+ci-function:
+	mkdir -p build
+	python3 -m pytest -q model
+	python3 model/gen_cases.py --check tests/cases/workload tests/cases/acquire tests/cases/long32
+	! python3 model/gen_cases.py --check tests/cases/bad_record > build/model_bad_case.log 2>&1
+	signoff run signoff/hpd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+
+.PHONY: ci
+ci: ci-function ci-place

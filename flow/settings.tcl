@@ -1,0 +1,42 @@
+# Settings of the flow stages
+
+# Outline
+set utilization 0.53
+set die_aspect 1.6
+set row_height 3.78
+set site_width 0.48
+# Core origin snaps to the row grid, so the north and south margins are whole rows
+set margin_north_south 18.90
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Macro rows: master, orientation and row. The two instances of a master go west and east in name order.
+set macro_rows {
+  RM_IHPSG13_2P_256x32_c2_bm_bist MX south
+  RM_IHPSG13_1P_256x48_c2_bm_bist MX middle
+  RM_IHPSG13_1P_256x64_c2_bm_bist R0 north
+}
+set middle_row_fraction 0.40
+set middle_row_gap 20.16
+set middle_row_end_min 250.0
+set macro_halo_x 10.08
+set macro_halo_y 7.56
+set pin_strip_height 15.12
+
+# Pins
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set pin_inset 10.0
+
+# Grid
+set followpin_width 0.44
+set metal5_strap_width 1.6
+set metal5_strap_pitch 30.24
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 75.6
+
+# Routing
+set signal_layers Metal2-Metal5
+
+# Placement
+set place_density 0.60
