@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that reached a stage. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and the specification's uncertainty; at
+placement the parasitics are estimated from placement and the clocks are
+ideal. Hold before the clock tree is not meaningful and is not listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - clk_sys WNS / TNS (ns)
+     - clk_adc WNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 01
+     - 48e7923
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 39,656 cells, 586,017 um2 (flow synthesis, H = 4)
+   * - 02
+     - 04b9955
+     - detailed placement
+     - -0.058 / -0.092
+     - +0.063
+     - not meaningful
+     - not run
+     - not run
+     - 44,541 placed cells, 703,893 um2, 58.6%
+
+Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``.
