@@ -115,8 +115,14 @@ picks the domain, so only one domain fires per shot. The tester holds
 clk_scan low while scan_en changes, and the gate is closed then, so the plain
 AND-OR mux cannot make an edge while scan_en settles. We do not use a
 handshake glitch-free mux, because it waits for an edge of the stopped
-clk_scan before it switches. clk_reg passes an AND-OR mux that selects
-clk_scan whenever test_mode is 1.
+clk_scan before it switches. The gate's own test enable is tied low: in
+shift the mux already selects clk_scan, and a gate held open by scan_en
+would pass a short functional pulse as scan_en falls. clk_reg passes an
+AND-OR mux that selects clk_scan whenever test_mode is 1.
+
+Functional clock gates sit only on the register banks' settings (one per
+NCO shadow word and one per lane setting), enabled by the register's write
+strobe and held open during reset, with their test enable on scan_en.
 
 Clock gates, clock muxes, synchronizers and SRAMs are instantiated only
 through their wrappers (``hpd_clock_gate``, ``hpd_clock_mux``, ``hpd_sync``,
@@ -152,6 +158,9 @@ Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most
    * - rst_adc_n pin
      - clk_sys
      - two-flop synchronizer, latched by the dump reader, which restarts the FIFO at a slot boundary
+   * - rst_sys_n pin
+     - clk_adc
+     - two-flop synchronizer; the dump writer holds its copy of the read pointer until the restart is answered, so the pointer's jump to zero is never read as free slots
    * - test_shot
      - OCC of the selected domain
      - two-flop synchronizer and rising-edge detector on the raw functional clock
