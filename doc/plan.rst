@@ -174,61 +174,78 @@ Data path and units
    * - Unit
      - Clock
      - Job
-     - Cells at H = 6 (estimate)
+     - Cells, plan at H = 6
+     - Cells measured at H = 4
    * - adc_capture
      - clk_adc
      - pin registers, register fan-out 1 to 3 to 2H, epoch framing
      - 300
+     - 193
    * - nco (x H)
      - clk_adc
      - 32-bit accumulator and offset, quarter-wave cosine and sine
      - 600 each
+     - 688 each
    * - mixer (x H)
      - clk_adc
      - pipelined 12 x 12 I and Q products, 64-sample integrate-and-dump to 30 bits
      - 1,600 each
+     - 1,775 each
    * - dump_writer
      - clk_adc
      - writes the H dump pairs of each epoch, Gray write pointer, restart answer
      - 300
+     - 419
    * - dump_reader
      - clk_sys
      - pointer synchronizers, H reads per epoch, capture flops at the SRAM pins
      - 400
+     - 327
    * - moving_average (x 2)
      - clk_sys
      - one section each, serial over lanes, SECDED, write-back, fill counts
      - 1,500 each
+     - 2,909 and 2,932
    * - cordic
      - clk_sys
-     - vectoring CORDIC, 18 iterations, pipelined
+     - vectoring CORDIC, 18 iterations, pipelined, 14 cycles
      - 4,500
+     - 6,011
    * - combiner
      - clk_sys
      - Kalman step per lane in 10 cycles, one shared pipelined multiplier
      - 3,500
+     - 6,523
    * - history
      - clk_sys
      - record writes, freeze and read window
      - 600
+     - 604
    * - passthrough
      - clk_sys
      - two 144-bit register stages
      - 600
+     - 288
    * - regport and banks
      - clk_reg, clk_sys, clk_adc
      - protocol, bridges, settings, counters, error injection
      - 2,500
+     - 2,468
    * - OCCs, clock mux, resets
-     -
-     -
+     - 
+     - 
      - 300
+     - about 60
 
-The estimates add up to about 29,000 synthesized cells, and about 33,000 once
-repair, hold and clock-tree buffers are placed. The mixer bank (capture, NCOs
-and mixers) is about 13,500 of them. H is chosen after the first synthesis,
-within 4 to 8, as the value whose placed count comes nearest 33,000. The
-measured counts per unit are kept in the run records.
+The plan's estimates add up to about 29,000 synthesized cells, and about
+33,000 once repair, hold and clock-tree buffers are placed. The measured
+counts come from each unit synthesized alone (Yosys, slow Liberty), and add
+up to about 32,600 at H = 4. The sections, the CORDIC and the combiner's
+42 x 25 multiplier are about twice their estimates, so the block is larger
+than planned: the flow's synthesis gives 39,639 cells at H = 4 and 44,541 are
+placed (run 02). H is the value within 4 to 8 whose placed count comes
+nearest 33,000, which is 4. The mixer bank (capture, NCOs and mixers) is
+about 10,100 cells at H = 4.
 
 Throughput and cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
