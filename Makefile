@@ -105,9 +105,29 @@ ci-function:
 	! python3 model/gen_cases.py --check tests/cases/bad_record > build/model_bad_case.log 2>&1
 	signoff run signoff/hpd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
+# Four-state reset simulation with the kit cell and SRAM models, and its rejected bad input
+.PHONY: sim-reset sim-reset-netlist
+sim-reset:
+	tests/sim/reset_four_state.sh
+	tests/sim/reset_four_state.sh --expect-fail tests/cases/reset_partial.args
+
+sim-reset-netlist: $(FLOW_BUILD)/synth.v
+	tests/sim/reset_four_state.sh --netlist $(FLOW_BUILD)/synth.v
+
+# Each clock controller's synthesized netlist in Icarus (design review R7, R8),
+# and its two bad inputs, each of which must fail on its own check
+.PHONY: sim-occ
+sim-occ: $(FLOW_BUILD)/synth.v
+	mkdir -p build/sim_occ
+	tests/sim/occ_netlist.sh
+	! tests/sim/occ_netlist.sh tests/cases/occ_gate_test_enable.ys > build/sim_occ/occ_gate_test_enable.log 2>&1
+	grep -q '^FAIL .*edges while scan_en settles' build/sim_occ/occ_gate_test_enable.log
+	! tests/sim/occ_netlist.sh tests/cases/occ_scan_en_while_clk_scan_high.args > build/sim_occ/occ_scan_en_while_clk_scan_high.log 2>&1
+	grep -q '^FAIL .*shift: .*short high' build/sim_occ/occ_scan_en_while_clk_scan_high.log
+
 # ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: ci-function ci-place
+ci: ci-function sim-reset sim-occ sim-reset-netlist ci-place

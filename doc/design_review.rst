@@ -52,12 +52,12 @@ First review
      - test_shot reaching the clock gate's enable inside its setup window gives a runt first pulse.
      - serious
      - Two-flop synchronizer and rising-edge detector on the raw functional clock.
-     - Own OCC netlist simulation with the trigger swept across the clock period
+     - ``make sim-occ``: each OCC's synthesized netlist with the trigger swept across the clock period
    * - R8
      - A handshake glitch-free mux cannot switch while clk_scan is stopped.
      - serious
      - Plain AND-OR mux on scan_en, glitch-free under the stated tester protocol.
-     - Own OCC netlist simulation through shift, scan_en fall, trigger, two pulses, scan_en rise
+     - ``make sim-occ``: shift, scan_en fall, trigger, two pulses, scan_en rise; ``test=regs`` capture shots
    * - R9
      - clk_sys insertion exceeds 2.7 ns at the farthest sinks if a functional clock gate sits on the long branch.
      - serious

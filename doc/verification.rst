@@ -86,9 +86,34 @@ the bench reaches them:
    * - ``hpd_combiner`` line 186, ``stepping`` without reset
      - The same sweep did not show it.
 
-Four-state reset and netlist checks
------------------------------------
+Four-state reset and clock-controller checks
+--------------------------------------------
 
-The four-state reset simulation (Icarus), the scan shift through every chain
-and the clock-controller netlist simulation with the trigger swept across the
-period belong to the layout stage and are not written yet.
+``make sim-reset`` runs the top in Icarus with the kit's cell and SRAM
+models, every flop starting unknown, all inputs known and the three resets
+held for 320 ns. No control output (``est_valid``, ``reg_ack``,
+``scan_out``) is unknown from the reset on, and no data output
+(``est_data``, ``link_out_data``, ``reg_rdata``) after it; the run also
+needs 89 records and one tracking record, so a dead design cannot pass. It
+passes on the RTL (9 checks) and, with ``make sim-reset-netlist``, on the
+synthesized netlist. It is seen to fail when rst_sys_n is never pulsed
+(``tests/cases/reset_partial.args``). Icarus 13 does not accept the packed
+localparam in the SECDED encoder and decoder, so the script simulates copies
+in which that line is a constant net of the same value. An unknown ``if``
+condition reads as false in RTL, so the netlist run is the stronger of the
+two.
+
+``make sim-occ`` takes both clock controllers' cells from the synthesized
+netlist and simulates them in Icarus with 0.1 ns cell delays (design review
+R7 and R8): function mode, entry to and exit from test mode, and 64 shift
+and capture patterns per domain with ``test_shot`` swept across the period.
+Every capture gives exactly two pulses of full width, the first on the
+fourth edge, the other domain stays quiet, and no edge appears while
+``scan_en`` settles (1,553 checks pass). It fails on a netlist whose gate
+test enable follows ``scan_en`` and on a stimulus that changes ``scan_en``
+while clk_scan is high. The kit's cell models have no setup window, so the
+sweep checks the synchronizer, edge detector and pulse window, not
+metastability; the clk_reg mux is not covered.
+
+The scan shift simulation through every chain belongs to the routed
+netlist and is not written yet.
