@@ -15,9 +15,11 @@ port on clk_reg.
 
 **Status: not signed off.** The RTL, testbench and reference model are
 complete at full size, and the flow reaches global and detailed placement.
-Clock trees, routing, GDS and the full sign-off run are the next stage. The
-figures below name their run; `runs/README.rst` gives the commit of each run,
-and the bench figures come from the commit that last changed `rtl/` or `tb/`.
+Clock trees, routing, GDS and the full sign-off run are the next stage. All
+figures below come from commit af257d8 (RTL of d64b70c) and name their run;
+`runs/README.rst` gives the commit of each run. The pending list
+(`signoff/pending`) holds every check that cannot pass before the routed
+database.
 
 ## Targets
 
@@ -26,7 +28,7 @@ and the bench figures come from the commit that last changed `rtl/` or `tb/`.
 | Record interval | 640 ns (639,000 to 641,000 ps) | 639,980 ps | bench, `test=workload` |
 | Placed cells | about 33,000 | 44,541 at H = 4 (the lowest H accepted) | run 02 |
 | Outline | 1.6:1, 53% starting utilization | 1,887.36 x 1,179.36 um die (1.600:1), 53.0% | run 02 |
-| clk_sys setup at placement, slow | within about 5% of the period | WNS -0.058 ns, TNS -0.092 ns | run 02 |
+| clk_sys setup at placement, slow | stage target: within about 5% of the period | WNS -0.058 ns, TNS -0.092 ns | run 02 |
 | clk_adc setup at placement, slow | | WNS +0.063 ns | run 02 |
 | Constraints on the placed database | sign-off early run | lock, sdc, constrained, exceptions PASS | run 02 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | PASS; 26 of 30 and 17 of 20 caught | bench |
@@ -34,7 +36,8 @@ and the bench figures come from the commit that last changed `rtl/` or `tb/`.
 | Insertion delay | 2.7 ns or less | not measured yet (no clock tree) | |
 | Static IR drop | 3% or less per rail | not measured yet | |
 | Setup and hold, every mode and corner | no violation | not measured yet (no routed database) | |
-| OCC pulses | exactly two per trigger, no runt | RTL bench only | |
+| OCC pulses | exactly two full-width pulses per trigger, no runt, no edge while scan_en settles | met on the synthesized netlist, 64 trigger offsets per domain | `make sim-occ` |
+| Control outputs after reset | none unknown | none unknown, RTL and synthesized netlist | `make sim-reset`, `sim-reset-netlist` |
 
 ## Layout of the repository
 
