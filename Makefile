@@ -26,6 +26,8 @@ STAMP = scripts/flow/stamp.sh
 KIT_VIEWS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/setRC.tcl \
   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_VIEWS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 YOSYS_VERSION = $(shell yosys -V)
 OPENROAD_VERSION = $(shell openroad -version)
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -47,6 +49,9 @@ $(STAMPS)/pdn: $(FLOW_BUILD)/scan.odb FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/pdn.tcl $(FLOW_COMMON)
 $(STAMPS)/place: $(FLOW_BUILD)/pdn.odb FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/place.tcl flow/scan_chains.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(STAMPS)/cts: $(FLOW_BUILD)/place.odb FORCE
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/cts.tcl flow/settings.tcl \
+	  constraints/hpd_common.sdc constraints/hpd_func.sdc $(KIT_VIEWS) $(FAST_VIEWS)
 $(STAMPS)/timing: $(FLOW_BUILD)/place.odb FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/report_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 
@@ -61,11 +66,12 @@ $(FLOW_BUILD)/synth.v: $(STAMPS)/synth
 	cp $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/hpd/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
-.PHONY: floorplan scan pdn place
+.PHONY: floorplan scan pdn place cts
 floorplan: $(FLOW_BUILD)/floorplan.odb
 scan: $(FLOW_BUILD)/scan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
 
 $(FLOW_BUILD)/%.odb: $(STAMPS)/%
 	mkdir -p $(FLOW_BUILD)/reports
@@ -124,6 +130,28 @@ sim-occ: $(FLOW_BUILD)/synth.v
 	grep -q '^FAIL .*edges while scan_en settles' build/sim_occ/occ_gate_test_enable.log
 	! tests/sim/occ_netlist.sh tests/cases/occ_scan_en_while_clk_scan_high.args > build/sim_occ/occ_scan_en_while_clk_scan_high.log 2>&1
 	grep -q '^FAIL .*shift: .*short high' build/sim_occ/occ_scan_en_while_clk_scan_high.log
+
+# Clock insertion and skew of the built trees in func and capture at both corners (design review R9),
+# after its rejected bad input. Not part of CI.
+CLOCK_REPORT := $(FLOW_BUILD)/clock_report
+.PHONY: clock-report
+clock-report: $(FLOW_BUILD)/cts.odb
+	mkdir -p $(CLOCK_REPORT)
+	! CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl CLOCK_DB=$< CLOCK_MODE=func CLOCK_CORNER=slow \
+	  $(OPENROAD) tests/flow/clock_report.tcl > $(CLOCK_REPORT)/limits_tight.log 2>&1
+	grep -q '^FAIL clk_sys insertion' $(CLOCK_REPORT)/limits_tight.log
+	for mode in func capture; do \
+	  for corner in slow fast; do \
+	    log=$(CLOCK_REPORT)/$${mode}_$$corner.log; \
+	    if ! CLOCK_DB=$< CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(OPENROAD) tests/flow/clock_report.tcl > $$log 2>&1; then \
+	      grep -q '^FAIL ' $$log || echo "FAIL $$mode $$corner exited with an error, $$log"; \
+	    fi; \
+	    grep -q '^[0-9]* passed, [0-9]* failed$$' $$log || echo "FAIL $$mode $$corner stopped early, $$log"; \
+	    grep -E '^(PASS|FAIL) ' $$log | sed "s/^\(PASS\|FAIL\) /\1 $$mode $$corner /"; \
+	  done; \
+	done | tee $(CLOCK_REPORT)/summary.txt; \
+	echo "$$(grep -c '^PASS' $(CLOCK_REPORT)/summary.txt) passed, $$(grep -c '^FAIL' $(CLOCK_REPORT)/summary.txt) failed"; \
+	! grep -q '^FAIL' $(CLOCK_REPORT)/summary.txt
 
 # ------------------------------------------------------------------------------
 # CI

@@ -37,4 +37,14 @@ ideal. Hold before the clock tree is not meaningful and is not listed.
      - not run
      - 44,541 placed cells, 703,893 um2, 58.6%
 
-Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``.
+   * - 03
+     - CTSCOMMIT
+     - clock trees, repaired at slow and fast
+     - -0.102 / -0.257
+     - -0.237
+     - +0.056 slow, +0.050 fast (clk_sys)
+     - not run
+     - not run
+     - 47,273 cells
+
+Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_trees.rst``.

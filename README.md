@@ -14,8 +14,9 @@ port on clk_reg.
 ![Placed layout](runs/place.png)
 
 **Status: not signed off.** The RTL, testbench and reference model are
-complete at full size, and the flow reaches global and detailed placement.
-Clock trees, routing, GDS and the full sign-off run are the next stage. All
+complete at full size, and the flow reaches placement and a first clock
+tree (`make cts`, not in CI). Routing, GDS and the full sign-off run are the
+next stage. All
 figures below come from commit af257d8 (RTL of d64b70c) and name their run;
 `runs/README.rst` gives the commit of each run. The pending list
 (`signoff/pending`) holds every check that cannot pass before the routed
@@ -32,8 +33,8 @@ database.
 | clk_adc setup at placement, slow | | WNS +0.063 ns | run 02 |
 | Constraints on the placed database | sign-off early run | lock, sdc, constrained, exceptions PASS | run 02 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | PASS; 26 of 30 and 17 of 20 caught | bench |
-| Skew per domain | 0.6 ns or less | not measured yet (no clock tree) | |
-| Insertion delay | 2.7 ns or less | not measured yet (no clock tree) | |
+| Skew per domain | 0.6 ns or less | 0.266 ns worst (clk_adc, slow), trees unrouted | run 03, `make clock-report` |
+| Insertion delay | 2.7 ns or less, controller included | 2.434 ns worst (clk_sys, slow), trees unrouted | run 03, `make clock-report` |
 | Static IR drop | 3% or less per rail | not measured yet | |
 | Setup and hold, every mode and corner | no violation | not measured yet (no routed database) | |
 | OCC pulses | exactly two full-width pulses per trigger, no runt, no edge while scan_en settles | met on the synthesized netlist, 64 trigger offsets per domain | `make sim-occ` |
@@ -72,7 +73,8 @@ It runs the model's unit tests and the case check, `signoff run signoff/hpd.toml
 --only lock,design,bench,coverage,mutants`, the flow through placement with its
 checks, and `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `make place`, `make timing`. `build/` holds every
+Other targets: `make synth`, `make place`, `make timing`, `make cts`,
+`make clock-report`. `build/` holds every
 result. Stages rerun when the content of their inputs changes.
 
 The block is flat, so there is no flat timing across a hierarchy to judge:
