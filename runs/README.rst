@@ -38,7 +38,7 @@ ideal. Hold before the clock tree is not meaningful and is not listed.
      - 44,541 placed cells, 703,893 um2, 58.6%
 
    * - 03
-     - CTSCOMMIT
+     - d0fc865
      - clock trees, repaired at slow and fast
      - -0.102 / -0.257
      - -0.237
