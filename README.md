@@ -16,9 +16,10 @@ port on clk_reg.
 **Status: not signed off.** The RTL, testbench and reference model are
 complete at full size, and the flow reaches placement and a first clock
 tree (`make cts`, not in CI). Routing, GDS and the full sign-off run are the
-next stage. All
-figures below come from commit af257d8 (RTL of d64b70c) and name their run;
-`runs/README.rst` gives the commit of each run. The pending list
+next stage. The
+figures below name their run, and `runs/README.rst` gives the commit of
+each run (the latest is d0fc865); the bench figures come from the RTL and
+testbench of commit d64b70c. The pending list
 (`signoff/pending`) holds every check that cannot pass before the routed
 database.
 
