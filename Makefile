@@ -48,12 +48,14 @@ $(STAMPS)/scan: $(FLOW_BUILD)/floorplan.odb FORCE
 $(STAMPS)/pdn: $(FLOW_BUILD)/scan.odb FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/pdn.tcl $(FLOW_COMMON)
 $(STAMPS)/place: $(FLOW_BUILD)/pdn.odb FORCE
-	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/place.tcl flow/scan_chains.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/place.tcl flow/scan_chains.tcl flow/rebuffer_chains.tcl \
+	  flow/legalize_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(STAMPS)/cts: $(FLOW_BUILD)/place.odb FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/cts.tcl flow/corners.tcl flow/slack_report.tcl flow/settings.tcl \
+	  flow/rebuffer_chains.tcl flow/legalize_report.tcl \
 	  constraints/hpd_common.sdc constraints/hpd_func.sdc $(KIT_VIEWS) $(FAST_VIEWS)
 $(STAMPS)/grt: $(FLOW_BUILD)/cts.odb FORCE
-	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/grt.tcl flow/corners.tcl flow/slack_report.tcl flow/settings.tcl \
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/grt.tcl flow/corners.tcl flow/slack_report.tcl flow/settings.tcl flow/rebuffer_chains.tcl \
 	  constraints/hpd_common.sdc constraints/hpd_func.sdc $(KIT_VIEWS) $(FAST_VIEWS)
 $(STAMPS)/hold: $(FLOW_BUILD)/grt.odb FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/hold.tcl flow/corners.tcl flow/slack_report.tcl flow/settings.tcl \
@@ -167,6 +169,16 @@ sim-occ: $(FLOW_BUILD)/synth.v
 	! tests/sim/occ_netlist.sh tests/cases/occ_scan_en_while_clk_scan_high.args > build/sim_occ/occ_scan_en_while_clk_scan_high.log 2>&1
 	grep -q '^FAIL .*shift: .*short high' build/sim_occ/occ_scan_en_while_clk_scan_high.log
 
+# Each clock controller on the routed netlist with SDF delays from the extracted parasitics
+# at the slow and fast corners, after a runt-making SDF that must fail. Not part of CI.
+.PHONY: sim-occ-final
+sim-occ-final: $(FLOW_BUILD)/final.odb
+	mkdir -p build/sim_occ_final
+	! tests/sim/occ_sdf.sh slow tests/cases/occ_sdf_gate_slow_rise.sdf > build/sim_occ_final/occ_sdf_gate_slow_rise.log 2>&1
+	grep -q '^FAIL .*capture clk_sys: clk_sys output has .* short high' build/sim_occ_final/occ_sdf_gate_slow_rise.log
+	tests/sim/occ_sdf.sh slow
+	tests/sim/occ_sdf.sh fast
+
 # Clock insertion and skew of the built trees in func and capture at both corners (design review R9),
 # after its rejected bad input. Not part of CI.
 CLOCK_REPORT := $(FLOW_BUILD)/clock_report
@@ -195,6 +207,18 @@ clock-report: $(FLOW_BUILD)/cts.odb
 	$(call clock_report,$<,,$(CLOCK_REPORT)/cts)
 clock-report-routed: $(FLOW_BUILD)/final.odb
 	$(call clock_report,$<,$(FLOW_BUILD)/final,$(CLOCK_REPORT)/final)
+
+# Cells of each stage by kind, for the run record
+.PHONY: cell-report
+cell-report: $(FLOW_BUILD)/final.odb
+	BREAKDOWN_REPORT=$(FLOW_BUILD)/reports/cell_breakdown.rpt $(OPENROAD) flow/cell_breakdown.tcl > $(FLOW_BUILD)/cell_breakdown.log 2>&1
+	cat $(FLOW_BUILD)/reports/cell_breakdown.rpt
+
+# Placement by unit and the routed clock trees, as small pictures for the run records
+.PHONY: pictures
+pictures: $(FLOW_BUILD)/final.odb
+	mkdir -p build/pictures
+	openroad -python -no_splash -exit -threads 4 scripts/layout_pictures.py $(FLOW_BUILD)/final.odb build/pictures
 
 # Scan shift through every chain of the routed netlist, after its rejected bad input
 .PHONY: sim-scan

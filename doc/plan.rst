@@ -302,13 +302,15 @@ Floorplan
      - north-west and north-east corners, on the north core edge
      - south (R0)
 
-The six macros cover 520,594 um2. The core area is the synthesized cell area
-plus the macro area, divided by 0.53. With the plan's estimate of about
-560,000 um2 of cells this gives about 2.04 mm2, for example a 1,806 x 1,129 um
-core. The 1.6:1 ratio belongs to the outline, so the die is drawn at 1.6:1
-and the core fits inside it, with margins of about 28 um east and west and
-17.5 um north and south (a 1,862 x 1,164 um die). The floorplan script
-computes both from the measured cell area.
+The six macros cover 520,594 um2. The outline was sized once, at RTL freeze,
+for 53% utilization of the frozen netlist (586,866 um2 of cells without the
+synthesis buffers, plus the macros) at 1.6:1. That gives a 1,830.24 x
+1,141.56 um core, whole rows and sites, with margins of 28.32 um east and
+west and 18.90 um north and south, so the die is 1,886.88 x 1,179.36 um
+(2.225 mm2, aspect 1.5999). The floorplan script takes these figures as
+fixed, so a later RTL change made for timing cannot move the die. The
+utilization at the floorplan is reported instead (53.0% on the frozen
+netlist), and it rises a little above 53% if the cell area grows.
 
 The middle row separates the clk_adc band in the south from the clk_sys band
 in the north, and leaves at least 250 um at each end for the wires between
@@ -339,6 +341,46 @@ link corridor. The static drop limit is 3% per rail, measured with feed
 points where the chip's TopMetal2 straps will cross the block's TopMetal1
 pins.
 
+Wire estimates
+--------------
+
+Placement and the clock-tree stage time the design with wires estimated
+from Steiner trees, at one resistance and capacitance per micron. The
+platform's values are a correlation over small designs, and on this block
+they read too optimistic: run 07 showed clk_sys at -0.221 ns after the tree,
+-0.778 ns at global route and -0.758 ns once extracted. So the flow uses
+values calibrated on a routed database. ``scripts/calibrate_rc.py`` takes
+the placement estimate of run 07's final database, written by
+``flow/calibrate_rc.tcl`` with the stock values, and its extraction at
+sign-off's slow scaling (1.12 times the capacitance), and divides each net
+class's extracted resistance and capacitance by its estimated Steiner
+length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net class
+     - Nets
+     - Steiner length
+     - Stock R / C (ohm/um, fF/um)
+     - Calibrated R / C
+   * - signal
+     - 48,098
+     - 2,425 mm
+     - 2.07 / 0.173
+     - 3.17 / 0.192 (1.53 and 1.11 times)
+   * - clock
+     - 1,264
+     - 169 mm
+     - 2.49 / 0.145
+     - 2.67 / 0.161 (1.07 and 1.11 times)
+
+The capacitance is close to the stock value times sign-off's 1.12. The
+resistance is half as large again, because routed nets detour around the
+macros and through the vias that the Steiner length leaves out. Global
+routing keeps the per-layer values of the platform, since its estimate was
+within 0.02 ns of the extraction on run 07.
+
 Clock trees
 -----------
 
@@ -352,9 +394,26 @@ at 200 um about 1.34 ns, and two fan-out-8 levels about 0.45 ns, so about
 2.2 ns (2.3 ns derated) against the 2.7 ns limit. That holds only with no
 functional clock gate on that branch, so functional clock gates sit only on
 short branches (the register banks' settings), never on the dump-read capture
-flops, the link registers or the history capture flops. If the built tree's
-farthest branch exceeds 2.4 ns, the dump SRAMs move inward to flank the ADC
-gap. clk_adc stays in the south band and is shorter.
+flops, the link registers or the history capture flops. clk_adc stays in the
+south band and is shorter.
+
+The plan first said that the dump SRAMs would move inward to flank the ADC
+gap if the built tree's dump-read branch exceeded 2.4 ns. The built trees
+show that this trigger rests on a wrong premise. The tree builder balances
+every sink of a domain to the latest one, so the domain's insertion is not
+set by the dump branch. On run 07's routed database at slow, the dump-read
+branches are 2.527 and 2.462 ns, while the latest clk_sys sink is a register
+bank flop under the north row at 2.589 ns, and every SRAM's branch lies
+between 2.35 and 2.53 ns. Moving the dump SRAMs would shorten their wire but
+not the domain's insertion. What the trigger was meant to protect is the
+dump read path and the 2.7 ns limit, and both are measured directly: the
+dump read paths have 0.740 and 0.748 ns of setup slack at slow, more than
+the history (0.338 and 0.503 ns) and moving-average (0.698 and 0.762 ns)
+SRAMs. So the dump SRAMs stay in the corners, and the own clock report
+gives, for every SRAM at slow and fast in func and capture, its branch
+insertion, the skew between its clock pin and its capture flops (0.3 ns at
+most) and the worst slack of its read paths and of the paths into its
+inputs.
 
 The kit's fanout limit of 8 binds clock buffers too, so leaf clusters hold at
 most 7 flops (leaving room for an SRAM clock pin) within 60 um, and any

@@ -115,6 +115,49 @@ while clk_scan is high. The kit's cell models have no setup window, so the
 sweep checks the synchronizer, edge detector and pulse window, not
 metastability; the clk_reg mux is not covered.
 
+``make sim-occ-final`` runs the same testbench on the routed netlist with
+delays from the extracted parasitics. ``tests/sim/occ_sdf.sh`` writes an SDF
+file in an OpenROAD session of one corner, from that corner's Liberty files,
+the final database, its SPEF and propagated clocks. It takes the two cones
+from ``final.v`` as ``make sim-occ`` does from the synthesized netlist, and
+Icarus annotates the kit's cell models with cell and wire delays, the maximum
+values at the slow corner and the minimum values at the fast corner. The cones
+run back to the pins, so they contain the clock tree buffers ahead of each gate
+and of each controller's own flops, and the hold and repair buffers on the
+trigger and reset paths. Icarus rejects ``ifnone`` on an edge-sensitive path,
+so those lines are dropped from a copy of the models. It also cannot find an
+instance whose name contains a dot from an SDF file, so the script renames the
+cones' instances in the netlist and the SDF alike. State-dependent delays take
+each arc's default delay, and a pulse shorter than a cell's or a wire's delay
+is absorbed there. OpenSTA writes the flops' reset arc with zero delay
+(``report_dcalc`` gives 0.66 ns at slow), which changes no result here because
+the resets are asserted only before the first check.
+
+.. list-table:: Routed netlist of run 07, ``tests/sim/occ_sdf.sh``
+   :header-rows: 1
+
+   * - Corner
+     - Checks
+     - Pin to output, clk_sys / clk_adc
+     - Shortest high pulse, clk_sys / clk_adc
+     - Run time
+   * - slow
+     - 1,553 pass
+     - 0.85 / 0.88 ns
+     - 3.51 / 5.02 ns
+     - 31 s
+   * - fast
+     - 1,553 pass
+     - 0.33 / 0.34 ns
+     - 3.50 / 5.00 ns
+     - 31 s
+
+The check fails on an SDF fragment that slows the rising output of the clk_sys
+gate to 2.9 ns (``tests/cases/occ_sdf_gate_slow_rise.sdf``): 69 checks fail,
+with 0.73 ns high pulses. As in the unit-delay run, the cell models have no
+setup window, so the sweep shows neither metastability nor a setup violation at
+a gate's enable, and the clk_reg mux is not covered.
+
 Scan shift
 ----------
 

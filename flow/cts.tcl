@@ -11,6 +11,10 @@ read_db $build/place.odb
 set block [ord::get_db_block]
 set cells_placed [llength [$block getInsts]]
 source $platform_dir/setRC.tcl
+set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex $wire_rc_signal 1]
+set_wire_rc -clock -resistance [lindex $wire_rc_clock 0] -capacitance [lindex $wire_rc_clock 1]
+source $flow_dir/rebuffer_chains.tcl
+source $flow_dir/legalize_report.tcl
 read_sdc $constraints_dir/hpd_common.sdc
 read_sdc $constraints_dir/hpd_func.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -132,13 +136,16 @@ repair_clock_nets
 detailed_placement
 
 # Setup and hold at both corners
-# Setup repair keeps to sizing, because new rebuffer cells are moved far by the legalization
-# that follows. Buffer removal is left out too, since it took out the buffers that placement puts
-# on long crossings between the bands, which then missed by 0.9 to 1.7 ns once extracted.
+# Buffer removal is left out, since it took out the buffers that placement puts on long crossings
+# between the bands, which then missed by 0.9 to 1.7 ns once extracted.
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -sequence "sizeup,swap"
+repair_timing -setup -skip_last_gasp -sequence "sizeup,swap,buffer"
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_last_gasp -sequence "sizeup,swap"
+}
 repair_timing -hold -hold_margin 0.05
-detailed_placement
+legalize_with_report $build/reports/cts_legalize.rpt
 check_placement -verbose
 
 # Slack per clock and corner

@@ -119,9 +119,27 @@ detailed_route \
   -or_seed 1 \
   -verbose 1
 
-# Antennas are repaired in the routing stage. Here the guides of the incremental route read as
-# congested, and detailed routing after repair_antennas stops on them (DRT-0352), so this stage
-# only reports what is left.
+# Antennas of the rerouted nets, in rounds of diodes and routing as in the routing stage. Each
+# round opens an incremental global route of its own, so that the nets that get a diode are routed
+# from guides of their own: detailed routing straight after repair_antennas stopped on the stale
+# guides of the ECO's route (DRT-0352, run 04).
+# A round that stops is reported, and sign-off's antenna and routing checks judge what it left.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  set stopped [catch {
+    global_route -start_incremental
+    repair_antennas $antenna_cell -ratio_margin 30
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    detailed_route \
+      -output_drc $build/reports/${eco_to}_drc.rpt \
+      -or_seed 1 \
+      -verbose 1
+  } message]
+  if {$stopped} {
+    puts "ECO antenna round $round stopped: $message"
+    break
+  }
+}
 check_antennas -report_file $build/reports/${eco_to}_antennas.rpt
 
 filler_placement $fill_cells

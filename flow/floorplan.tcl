@@ -35,20 +35,15 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core is sized for the starting utilization at 1.6:1 and snapped to whole rows and sites.
-# The die keeps 1.6:1 and the east and west margins absorb the rounding.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_target / $die_aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_target / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set die_height [expr {$core_height + 2 * $margin_north_south}]
-set margin_east_west [expr {round(($die_aspect * $die_height - $core_width) / 2 / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_east_west}]
 set core_x0 $margin_east_west
 set core_y0 $margin_north_south
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
+set core_x1 [expr {$die_width - $margin_east_west}]
+set core_y1 [expr {$die_height - $margin_north_south}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set core_area [expr {$core_width * $core_height}]
+puts [format "Utilization at the floorplan: %.1f%% (%.0f um2 of cells, %.0f um2 of macros, %.0f um2 of core)" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
@@ -184,11 +179,14 @@ set middle_box [[$block findInst [lindex [instances_of RM_IHPSG13_1P_256x48_c2_b
 set dump_west_box [[$block findInst [lindex [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist] 0]] getBBox]
 set dump_east_box [[$block findInst [lindex [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist] 1]] getBBox]
 set band_top [expr {[$middle_box yMin] - round($macro_halo_y * $dbu)}]
-set strip_top [expr {[$core yMin] + round($pin_strip_height * $dbu)}]
+# The band is one rectangle above the dump SRAMs and their halos. Global placement keeps a group
+# inside its region's bounding box, not its boxes, so a band that reached down between the dump
+# SRAMs put 1,264 to 2,232 band cells on top of them, which legalization then moved up to 300 um
+# (run 08's first placements).
+set halo_y [expr {round($macro_halo_y * $dbu)}]
+set band_bottom [expr {max([$dump_west_box yMax], [$dump_east_box yMax]) + $halo_y}]
 set adc_region [odb::dbRegion_create $block clk_adc_band]
-odb::dbBox_create $adc_region [$core xMin] [$core yMin] [$dump_west_box xMax] $band_top
-odb::dbBox_create $adc_region [$dump_west_box xMax] $strip_top [$dump_east_box xMin] $band_top
-odb::dbBox_create $adc_region [$dump_east_box xMin] [$core yMin] [$core xMax] $band_top
+odb::dbBox_create $adc_region [$core xMin] $band_bottom [$core xMax] $band_top
 set adc_group [odb::dbGroup_create $adc_region clk_adc_band]
 set adc_registers 0
 set adc_cells 0

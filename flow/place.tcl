@@ -7,6 +7,10 @@ source $flow_dir/settings.tcl
 source $flow_dir/views.tcl
 read_db $build/pdn.odb
 source $platform_dir/setRC.tcl
+set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex $wire_rc_signal 1]
+set_wire_rc -clock -resistance [lindex $wire_rc_clock 0] -capacitance [lindex $wire_rc_clock 1]
+source $flow_dir/rebuffer_chains.tcl
+source $flow_dir/legalize_report.tcl
 read_sdc $constraints_dir/hpd_common.sdc
 read_sdc $constraints_dir/hpd_func.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -64,31 +68,76 @@ puts "clk_adc band: $joined port buffers joined"
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Dump SRAM reads are captured next to their DOUT pins, where the read margin leaves no room for
-# wire. Each capture flop moves over its pin, just clear of the halo, and legalization finishes it.
+# SRAM pins
+# Dump and history reads are captured next to their data-out pins, where the read margin leaves no
+# room for wire. Each capture flop moves over its pin, just clear of the halo, and legalization
+# finishes it. The history SRAMs sit in the north corners, far from their drivers, so each of their
+# signal inputs gets a buffer at the pin too (0.719 ns of slew at A_DIN[3] in run 07).
 set dbu [$block getDbUnitsPerMicron]
+set row_dbu [expr {round($row_height * $dbu)}]
+set halo_dbu [expr {round($macro_halo_y * $dbu)}]
 set captured 0
-foreach dump [$block getInsts] {
-  if {[[$dump getMaster] getName] ne "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+set pin_buffers 0
+foreach sram [$block getInsts] {
+  set master [[$sram getMaster] getName]
+  if {![[$sram getMaster] isBlock]} {
     continue
   }
-  set row_y [expr {[[$dump getBBox] yMax] + round($macro_halo_y * $dbu)}]
-  foreach iterm [$dump getITerms] {
+  set box [$sram getBBox]
+  switch $master {
+    RM_IHPSG13_2P_256x32_c2_bm_bist {set outputs B_DOUT*; set inputs {}}
+    RM_IHPSG13_1P_256x64_c2_bm_bist {set outputs A_DOUT*; set inputs {A_ADDR* A_DIN* A_MEN A_WEN A_REN}}
+    default {continue}
+  }
+  # Pins face the logic: north for the south row (MX), south for the north row (R0)
+  if {[$sram getOrient] eq "MX"} {
+    set row_y [expr {[$box yMax] + $halo_dbu}]
+  } else {
+    set row_y [expr {[$box yMin] - $halo_dbu - $row_dbu}]
+  }
+  foreach iterm [$sram getITerms] {
     set net [$iterm getNet]
-    if {![string match B_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL"} {
       continue
     }
     set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
-    foreach load [$net getITerms] {
-      set flop [$load getInst]
-      if {[$load isInputSignal] && [string match sg13g2_*df* [[$flop getMaster] getName]]} {
-        $flop setLocation [expr {$pin_x - [[$flop getMaster] getWidth] / 2}] $row_y
-        incr captured
+    if {[string match $outputs $pin]} {
+      foreach load [$net getITerms] {
+        set flop [$load getInst]
+        if {[$load isInputSignal] && [string match sg13g2_*df* [[$flop getMaster] getName]]} {
+          $flop setLocation [expr {$pin_x - [[$flop getMaster] getWidth] / 2}] $row_y
+          incr captured
+        }
       }
+    }
+    set buffered 0
+    foreach pattern $inputs {
+      if {[string match $pattern $pin]} {
+        set buffered 1
+      }
+    }
+    if {$buffered} {
+      set tied 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {$tied} {
+        continue
+      }
+      set label [string map {. _ [ _ ] {}} [$sram getName]/$pin]
+      set label [string map {/ _} $label]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$sram getName]/$pin] \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($row_y) / $dbu}]] \
+        -buffer_name ${label}_pin_buffer -net_name ${label}_pin
+      incr pin_buffers
     }
   }
 }
-puts "dump capture flops placed: $captured"
+puts "SRAM capture flops placed: $captured"
+puts "SRAM pin buffers: $pin_buffers"
 
 source $flow_dir/scan_chains.tcl
 
@@ -110,16 +159,19 @@ odb::dbGroup_destroy $band_group
 odb::dbRegion_destroy $band_region
 
 # Legal placement
-detailed_placement
+legalize_with_report $build/reports/place_legalize.rpt
 
-# Setup repair at placement parasitics, by sizing only. New rebuffer cells were moved up to 30 um
-# by the legalization that follows, and the worst slack went from -0.41 to -1.69 ns. Buffer removal
-# took out the buffers of the long crossings between the bands (runs 05 and 06).
-# Hold waits for the clock tree, since with ideal clocks the SRAM input hold times alone would ask
-# for hundreds of buffers.
+# Setup repair at placement parasitics, with the calibrated wire RC
+# Buffer removal stays out, since it took out the buffers of the long crossings between the bands
+# (runs 05 and 06). Hold waits for the clock tree, since with ideal clocks the SRAM input hold
+# times alone would ask for hundreds of buffers.
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -sequence "sizeup,swap"
-detailed_placement
+repair_timing -setup -skip_last_gasp -sequence "sizeup,swap,buffer"
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_last_gasp -sequence "sizeup,swap"
+}
+legalize_with_report $build/reports/place_repair_legalize.rpt
 check_placement -verbose
 global_connect
 

@@ -8,6 +8,8 @@ source $flow_dir/settings.tcl
 source $flow_dir/views.tcl
 read_db $build/place.odb
 source $platform_dir/setRC.tcl
+set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex $wire_rc_signal 1]
+set_wire_rc -clock -resistance [lindex $wire_rc_clock 0] -capacitance [lindex $wire_rc_clock 1]
 read_sdc $constraints_dir/hpd_common.sdc
 read_sdc $constraints_dir/hpd_$mode.sdc
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -34,7 +36,7 @@ proc group_slack {group delay} {
 }
 
 set summary [open $build/reports/timing_${mode}_slow.rpt w]
-puts $summary "Placed timing, mode $mode, corner slow_1p08V_125C, parasitics from placement, 5% derates"
+puts $summary "Placed timing, mode $mode, corner slow_1p08V_125C, parasitics from placement with the calibrated wire RC, 5% derates"
 puts $summary ""
 puts $summary [format "%-16s %-6s %10s %10s %8s %9s" group check worst_ns total_ns failing endpoints]
 foreach group [sta::path_group_names] {

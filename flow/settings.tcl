@@ -1,8 +1,10 @@
 # Settings of the flow stages
 
 # Outline
-set utilization 0.53
-set die_aspect 1.6
+# Fixed at RTL freeze (53% of the frozen netlist at 1.6:1), so that later netlists keep the die
+set die_width 1886.88
+set die_height 1179.36
+set margin_east_west 28.32
 set row_height 3.78
 set site_width 0.48
 # Core origin snaps to the row grid, so the north and south margins are whole rows
@@ -21,7 +23,6 @@ set middle_row_gap 20.16
 set middle_row_end_min 250.0
 set macro_halo_x 10.08
 set macro_halo_y 7.56
-set pin_strip_height 15.12
 
 # Pins
 set pin_layer_vertical Metal4
@@ -40,6 +41,13 @@ set signal_layers Metal2-Metal5
 
 # Placement
 set place_density 0.60
+
+# Wire RC for the placement estimate, in kohm/um and pF/um
+# Calibrated on run 07's routed database against its extraction at sign-off's slow scaling
+# (1.12 times the capacitance) by scripts/calibrate_rc.py: the stock values read 1.53 times
+# too little resistance and 1.11 times too little capacitance.
+set wire_rc_signal {3.17421e-03 1.92179e-04}
+set wire_rc_clock {2.66617e-03 1.61377e-04}
 
 # Global routing
 # Metal2 carries most pin access, so it keeps the most room.

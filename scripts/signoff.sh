@@ -35,6 +35,7 @@ run reset_rtl make --no-print-directory sim-reset
 run reset_synthesized make --no-print-directory sim-reset-netlist
 run reset_final tests/sim/reset_four_state.sh --netlist build/flow/final.v
 run occ make --no-print-directory sim-occ
+run occ_final make --no-print-directory sim-occ-final
 run clock_report make --no-print-directory clock-report-routed
 run floorplan env CHECK_FLOORPLAN_DB=build/flow/floorplan.odb CHECK_DB=build/flow/final.odb \
   openroad -exit -no_init -threads 8 tests/flow/check_floorplan.tcl

@@ -93,3 +93,16 @@ load_ff = 20
 figure = "bench_record_interval_ps"
 min = 639000
 max = 641000
+
+# outline, fixed at RTL freeze: 1.6:1 long east-west, 53% starting utilization of the
+# frozen netlist (cells and macros over the core), a die of 1,886.88 x 1,179.36 um
+[[goal]]
+figure = "die_area_um2"
+min = 2214000
+max = 2237000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61

@@ -64,4 +64,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Die one row taller than the fixed outline
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 3780}]]
+
 write_db $::env(CASE_DB_OUT)

@@ -15,7 +15,8 @@ proc microns {value} {
   return [expr {double($value) / $dbu}]
 }
 
-# Starting utilization: cells and macros over the core, 53%
+# Utilization at the floorplan: cells and macros over the core, reported only, since the outline
+# is fixed and the figure follows the netlist
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $::env(CHECK_FLOORPLAN_DB)
 set dbu [[$floorplan_db getTech] getDbUnitsPerMicron]
@@ -28,10 +29,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {$used / $core_area}]
-puts [format "starting utilization %.4f" $utilization]
-if {abs($utilization - 0.53) > 0.005} {
-  fail [format "starting utilization %.4f, target 0.53" $utilization]
-}
+puts [format "utilization at the floorplan %.4f" $utilization]
 odb::dbDatabase_destroy $floorplan_db
 
 read_db $::env(CHECK_DB)
@@ -41,11 +39,11 @@ set core [$block getCoreArea]
 lassign [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] core_x0 core_y0 core_x1 core_y1
 set core_height [expr {$core_y1 - $core_y0}]
 
-# Outline: 1.6:1, long east-west
+# Outline: the fixed die of the flow settings
 set aspect [expr {double([$die dx]) / [$die dy]}]
 puts [format "die %.2f x %.2f um, aspect %.4f" [microns [$die dx]] [microns [$die dy]] $aspect]
-if {abs($aspect - 1.6) > 0.002} {
-  fail [format "die aspect %.4f, target 1.6" $aspect]
+if {abs([microns [$die dx]] - $die_width) > 0.001 || abs([microns [$die dy]] - $die_height) > 0.001} {
+  fail [format "die %.2f x %.2f um, fixed outline %.2f x %.2f um" [microns [$die dx]] [microns [$die dy]] $die_width $die_height]
 }
 
 # Macros: master, orientation and place of each instance

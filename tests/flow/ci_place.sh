@@ -79,7 +79,7 @@ run case_damage env CASE_DB_IN=$build/place.odb CASE_DB_OUT=$build/cases/damaged
   $openroad_run tests/cases/flow_damaged_layout.tcl
 reject case_layout "overlaps;is unconnected" env CHECK_DB=$build/cases/damaged.odb CHECK_LAYOUT=1 \
   CHECK_SDC="constraints/hpd_common.sdc constraints/hpd_func.sdc" $openroad_run tests/flow/check_place.tcl
-reject case_floorplan "oriented MX, not R0;does not lie west;on the east side, not north;capture flop;scan chain 0" \
+reject case_floorplan "fixed outline;oriented MX, not R0;does not lie west;on the east side, not north;capture flop;scan chain 0" \
   env CHECK_FLOORPLAN_DB=$build/floorplan.odb CHECK_DB=$build/cases/damaged.odb \
   $openroad_run tests/flow/check_floorplan.tcl
 
