@@ -55,7 +55,7 @@ $(STAMPS)/cts: $(FLOW_BUILD)/place.odb FORCE
 	  flow/rebuffer_chains.tcl flow/legalize_report.tcl \
 	  constraints/hpd_common.sdc constraints/hpd_func.sdc $(KIT_VIEWS) $(FAST_VIEWS)
 $(STAMPS)/grt: $(FLOW_BUILD)/cts.odb FORCE
-	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/grt.tcl flow/corners.tcl flow/slack_report.tcl flow/settings.tcl flow/rebuffer_chains.tcl \
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/grt.tcl flow/corners.tcl flow/slack_report.tcl flow/settings.tcl \
 	  constraints/hpd_common.sdc constraints/hpd_func.sdc $(KIT_VIEWS) $(FAST_VIEWS)
 $(STAMPS)/hold: $(FLOW_BUILD)/grt.odb FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/hold.tcl flow/corners.tcl flow/slack_report.tcl flow/settings.tcl \
@@ -128,6 +128,20 @@ $(FLOW_BUILD)/reports/timing.done: $(STAMPS)/timing
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# GDS, LEF, Liberty at both corners, netlists, SPEF, SDC of each mode and the pin order
+# from the final database, then the checks of the views after their rejected bad inputs
+HANDOFF_OUT := build/handoff
+
+.PHONY: handoff handoff-views
+handoff: handoff-views
+	HANDOFF_FROM=$(FLOW_BUILD) HANDOFF_OUT=$(HANDOFF_OUT) tests/handoff/check_views.sh
+
+handoff-views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
+	HANDOFF_FROM=$(FLOW_BUILD) HANDOFF_OUT=$(HANDOFF_OUT) flow/handoff/views.sh
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -11,7 +11,6 @@ read_db $build/cts.odb
 set block [ord::get_db_block]
 set cells_cts [llength [$block getInsts]]
 source $platform_dir/setRC.tcl
-source $flow_dir/rebuffer_chains.tcl
 set ::clock_tree_built 1
 read_sdc $constraints_dir/hpd_common.sdc
 read_sdc $constraints_dir/hpd_func.sdc
@@ -42,14 +41,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt
 
-# The incremental route opens before the edits, so that it sees every net they change.
+# The incremental route opens before the edits, so that it sees every net they change. Rebuffer
+# chains stay here: removing them and sizing again took clk_sys from -0.674 to -1.315 ns at this
+# stage in run 08.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -sequence "sizeup,swap,buffer,clone,split"
-if {[remove_rebuffer_chains]} {
-  estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100 -sequence "sizeup,swap"
-}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt

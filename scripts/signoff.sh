@@ -23,6 +23,9 @@ run() {
   fi
 }
 
+# Hand-off views first, since sign-off holds the committed ones equal to them
+run handoff make --no-print-directory handoff
+
 # The verdict line decides; SIGNOFF OPEN exits 0 but is not signed off.
 run signoff signoff run signoff/hpd.toml -j 8 ${SIGNOFF_ARGS:-}
 grep -q '^SIGNOFF PASS' "$out/own/signoff.log" || {
@@ -34,11 +37,14 @@ run scan_shift make --no-print-directory sim-scan
 run reset_rtl make --no-print-directory sim-reset
 run reset_synthesized make --no-print-directory sim-reset-netlist
 run reset_final tests/sim/reset_four_state.sh --netlist build/flow/final.v
+run reset_handoff tests/sim/reset_four_state.sh --netlist build/handoff/hpd.v
 run occ make --no-print-directory sim-occ
 run occ_final make --no-print-directory sim-occ-final
 run clock_report make --no-print-directory clock-report-routed
 run floorplan env CHECK_FLOORPLAN_DB=build/flow/floorplan.odb CHECK_DB=build/flow/final.odb \
   openroad -exit -no_init -threads 8 tests/flow/check_floorplan.tcl
+run cells make --no-print-directory cell-report
+run pictures make --no-print-directory pictures
 
 echo "$(grep -c '^PASS' "$summary") passed, $failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]

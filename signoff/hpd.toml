@@ -167,3 +167,59 @@ modes = ["shift", "capture"]
 from = ["rst_reg_n"]
 to = ["u_rst_reg.*", "u_regport.*"]
 reason = "With test_mode high the reset synchronizer passes rst_reg_n straight to the clk_reg domain, which then runs on clk_scan, so shifting cannot reset the domain. The tester asserts and releases it only while every clock is stopped."
+
+# Static drop with the chip's supply: TopMetal2 straps 400 um apart cross every TopMetal1 strap of
+# the block at y = 190, 590 and 990 um (integration notes, Supply), and feed it only there.
+[power]
+sources.VDD = [
+  ["TopMetal1", 85.02, 190.0], ["TopMetal1", 85.02, 590.0], ["TopMetal1", 85.02, 990.0],
+  ["TopMetal1", 160.62, 190.0], ["TopMetal1", 160.62, 590.0], ["TopMetal1", 160.62, 990.0],
+  ["TopMetal1", 236.22, 190.0], ["TopMetal1", 236.22, 590.0], ["TopMetal1", 236.22, 990.0],
+  ["TopMetal1", 311.82, 190.0], ["TopMetal1", 311.82, 590.0], ["TopMetal1", 311.82, 990.0],
+  ["TopMetal1", 387.42, 190.0], ["TopMetal1", 387.42, 590.0], ["TopMetal1", 387.42, 990.0],
+  ["TopMetal1", 463.02, 190.0], ["TopMetal1", 463.02, 590.0], ["TopMetal1", 463.02, 990.0],
+  ["TopMetal1", 538.62, 190.0], ["TopMetal1", 538.62, 590.0], ["TopMetal1", 538.62, 990.0],
+  ["TopMetal1", 614.22, 190.0], ["TopMetal1", 614.22, 590.0], ["TopMetal1", 614.22, 990.0],
+  ["TopMetal1", 689.82, 190.0], ["TopMetal1", 689.82, 590.0], ["TopMetal1", 689.82, 990.0],
+  ["TopMetal1", 765.42, 190.0], ["TopMetal1", 765.42, 590.0], ["TopMetal1", 765.42, 990.0],
+  ["TopMetal1", 841.02, 190.0], ["TopMetal1", 841.02, 590.0], ["TopMetal1", 841.02, 990.0],
+  ["TopMetal1", 916.62, 190.0], ["TopMetal1", 916.62, 590.0], ["TopMetal1", 916.62, 990.0],
+  ["TopMetal1", 992.22, 190.0], ["TopMetal1", 992.22, 590.0], ["TopMetal1", 992.22, 990.0],
+  ["TopMetal1", 1067.82, 190.0], ["TopMetal1", 1067.82, 590.0], ["TopMetal1", 1067.82, 990.0],
+  ["TopMetal1", 1143.42, 190.0], ["TopMetal1", 1143.42, 590.0], ["TopMetal1", 1143.42, 990.0],
+  ["TopMetal1", 1219.02, 190.0], ["TopMetal1", 1219.02, 590.0], ["TopMetal1", 1219.02, 990.0],
+  ["TopMetal1", 1294.62, 190.0], ["TopMetal1", 1294.62, 590.0], ["TopMetal1", 1294.62, 990.0],
+  ["TopMetal1", 1370.22, 190.0], ["TopMetal1", 1370.22, 590.0], ["TopMetal1", 1370.22, 990.0],
+  ["TopMetal1", 1445.82, 190.0], ["TopMetal1", 1445.82, 590.0], ["TopMetal1", 1445.82, 990.0],
+  ["TopMetal1", 1521.42, 190.0], ["TopMetal1", 1521.42, 590.0], ["TopMetal1", 1521.42, 990.0],
+  ["TopMetal1", 1597.02, 190.0], ["TopMetal1", 1597.02, 590.0], ["TopMetal1", 1597.02, 990.0],
+  ["TopMetal1", 1672.62, 190.0], ["TopMetal1", 1672.62, 590.0], ["TopMetal1", 1672.62, 990.0],
+  ["TopMetal1", 1748.22, 190.0], ["TopMetal1", 1748.22, 590.0], ["TopMetal1", 1748.22, 990.0],
+  ["TopMetal1", 1823.82, 190.0], ["TopMetal1", 1823.82, 590.0], ["TopMetal1", 1823.82, 990.0]
+]
+sources.VSS = [
+  ["TopMetal1", 47.22, 190.0], ["TopMetal1", 47.22, 590.0], ["TopMetal1", 47.22, 990.0],
+  ["TopMetal1", 122.82, 190.0], ["TopMetal1", 122.82, 590.0], ["TopMetal1", 122.82, 990.0],
+  ["TopMetal1", 198.42, 190.0], ["TopMetal1", 198.42, 590.0], ["TopMetal1", 198.42, 990.0],
+  ["TopMetal1", 274.02, 190.0], ["TopMetal1", 274.02, 590.0], ["TopMetal1", 274.02, 990.0],
+  ["TopMetal1", 349.62, 190.0], ["TopMetal1", 349.62, 590.0], ["TopMetal1", 349.62, 990.0],
+  ["TopMetal1", 425.22, 190.0], ["TopMetal1", 425.22, 590.0], ["TopMetal1", 425.22, 990.0],
+  ["TopMetal1", 500.82, 190.0], ["TopMetal1", 500.82, 590.0], ["TopMetal1", 500.82, 990.0],
+  ["TopMetal1", 576.42, 190.0], ["TopMetal1", 576.42, 590.0], ["TopMetal1", 576.42, 990.0],
+  ["TopMetal1", 652.02, 190.0], ["TopMetal1", 652.02, 590.0], ["TopMetal1", 652.02, 990.0],
+  ["TopMetal1", 727.62, 190.0], ["TopMetal1", 727.62, 590.0], ["TopMetal1", 727.62, 990.0],
+  ["TopMetal1", 803.22, 190.0], ["TopMetal1", 803.22, 590.0], ["TopMetal1", 803.22, 990.0],
+  ["TopMetal1", 878.82, 190.0], ["TopMetal1", 878.82, 590.0], ["TopMetal1", 878.82, 990.0],
+  ["TopMetal1", 954.42, 190.0], ["TopMetal1", 954.42, 590.0], ["TopMetal1", 954.42, 990.0],
+  ["TopMetal1", 1030.02, 190.0], ["TopMetal1", 1030.02, 590.0], ["TopMetal1", 1030.02, 990.0],
+  ["TopMetal1", 1105.62, 190.0], ["TopMetal1", 1105.62, 590.0], ["TopMetal1", 1105.62, 990.0],
+  ["TopMetal1", 1181.22, 190.0], ["TopMetal1", 1181.22, 590.0], ["TopMetal1", 1181.22, 990.0],
+  ["TopMetal1", 1256.82, 190.0], ["TopMetal1", 1256.82, 590.0], ["TopMetal1", 1256.82, 990.0],
+  ["TopMetal1", 1332.42, 190.0], ["TopMetal1", 1332.42, 590.0], ["TopMetal1", 1332.42, 990.0],
+  ["TopMetal1", 1408.02, 190.0], ["TopMetal1", 1408.02, 590.0], ["TopMetal1", 1408.02, 990.0],
+  ["TopMetal1", 1483.62, 190.0], ["TopMetal1", 1483.62, 590.0], ["TopMetal1", 1483.62, 990.0],
+  ["TopMetal1", 1559.22, 190.0], ["TopMetal1", 1559.22, 590.0], ["TopMetal1", 1559.22, 990.0],
+  ["TopMetal1", 1634.82, 190.0], ["TopMetal1", 1634.82, 590.0], ["TopMetal1", 1634.82, 990.0],
+  ["TopMetal1", 1710.42, 190.0], ["TopMetal1", 1710.42, 590.0], ["TopMetal1", 1710.42, 990.0],
+  ["TopMetal1", 1786.02, 190.0], ["TopMetal1", 1786.02, 590.0], ["TopMetal1", 1786.02, 990.0]
+]
