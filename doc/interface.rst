@@ -3,7 +3,7 @@ Estevan-HPD interface specification
 
 Estevan-HPD takes the board ADC's 12-bit samples of a photodetector on
 clk_adc, demodulates H comb harmonics (H is the package parameter
-``HARMONICS``, 6 in this build), and gives one 48-bit arrival-time record per
+``HARMONICS``, 4 in this build), and gives one 48-bit arrival-time record per
 epoch of 64 samples on clk_sys. A 144-bit link bus passes through on clk_sys
 with a latency of two cycles. Firmware reaches the block through a
 request/acknowledge register port on clk_reg. This document gives everything

@@ -208,7 +208,7 @@ Data path and units
      - 2,909 and 2,932
    * - cordic
      - clk_sys
-     - vectoring CORDIC, 18 iterations, pipelined, 14 cycles
+     - vectoring CORDIC, 18 iterations, pipelined, 16 cycles
      - 4,500
      - 6,011
    * - combiner

@@ -2,8 +2,8 @@
 //
 // Takes one (I, Q) pair per cycle and returns the angle of (I, -Q) in cycles,
 // 20 bits unsigned, CORDIC_LATENCY cycles later. The first stage folds the
-// left half-plane onto the right one and runs iteration 0. Iterations 1 to 8
-// take a stage each, and 9 to 16, where y is narrow, go two to a stage. The
+// left half-plane onto the right one and runs iteration 0. Iterations 1 to 12
+// take a stage each, and 13 to 16, where y is narrow, go two to a stage. The
 // angle of the last iteration in a stage is added in the next stage, so every
 // angle adder starts from register outputs.
 module hpd_cordic (
@@ -16,7 +16,7 @@ module hpd_cordic (
   output logic [19:0]        out_phase
 );
 
-  localparam int CORDIC_LATENCY = 14;
+  localparam int CORDIC_LATENCY = 16;
   localparam int STAGES = CORDIC_LATENCY - 1;
   localparam int SINGLE_LAST = 2 * STAGES - 18;
 
