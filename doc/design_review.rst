@@ -116,3 +116,82 @@ Second review
      - serious
      - Freeze and unfreeze apply only when the combiner starts an epoch; ``HIST_CTRL`` bit 1 shows the freeze in effect, and ``HIST_LAST`` gives the last complete slot.
      - ``test=history``
+
+Review of the clock-tree trigger and the wire estimates
+--------------------------------------------------------
+
+The plan dropped its trigger for moving the dump SRAMs, calibrated the
+placement wire estimates and fixed the outline. That change was reviewed in
+the same way, from the requirements, the plan and the change alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The clock report quoted for the change says "parasitics from placement" in its header, so its figures could be the stock placement estimates, which the same change calls optimistic.
+     - serious
+     - The figures were extracted (they equal run 07's sign-off clock report), but the header printed that text whatever was loaded. It now names the parasitics it read.
+     - Own clock report on each routed run, func and capture, slow and fast
+   * - T2
+     - "The tree balances every sink to the latest one" is not what the figures show: the latest clk_sys sink sits by the north pin, about 1.3 ns later than its own branch needs, so the far branches set the target, and the dump branch is only 0.062 ns below it.
+     - minor
+     - The plan now says that the balancing follows the longest branches, and that moving the dump SRAMs (at most 212 um each, into the ADC gap) could gain about 0.14 ns.
+     - Own clock report, per-SRAM branch lines
+   * - T3
+     - The dump read slack is said to exceed the moving-average SRAMs', but u_ma2's 0.762 ns is larger.
+     - minor
+     - Text corrected.
+     - None needed
+   * - T4
+     - The plan still budgets 2.2 ns of clk_sys insertion set by the dump branch, and the change quotes only func at slow.
+     - minor
+     - Budget paragraph restated with the built tree's figures at slow and fast, func and capture.
+     - Own clock report on the routed database of the release run
+   * - T5
+     - The calibrated capacitance is 1.11 times the stock value, close to sign-off's 1.12, so routed length is close to the Steiner length and detours cannot explain the extra resistance.
+     - minor
+     - The plan attributes the extra resistance to layer use and vias, and states that one factor per net class misjudges long upper-layer nets against short local ones.
+     - Endpoint table over stages in the run records
+
+Review of the CORDIC pipeline change
+------------------------------------
+
+The CORDIC went from 14 to 16 pipeline cycles, so that iterations 9 to 12
+take a stage each. The review rebuilt the schedule of iterations and shifts,
+ran a standalone bench of 251,802 vectors against the interface
+specification's algorithm (0 mismatches for both versions, exact latencies
+of 14 and 16 cycles, and the bench fails when 15 is expected), checked the
+reset of the new stages in Icarus, and recounted the combiner's phase buffer
+credits, the epoch budget (41 of 91.43 clk_sys cycles at H = 4) and the record
+latency (625 to 632 ns against 1,500 ns). No functional fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The change's reason quotes -1.316 ns from a global-route attempt whose rebuffer chains had been removed, not run 08's own global route (-0.758 ns before repair, -0.674 ns after).
+     - minor
+     - The run record quotes run 08's global-route log.
+     - Run 08 record
+   * - C2
+     - The remaining doubled stages (iterations 13-14 and 15-16) are the same logic as before and were -0.163 ns at run 08's global route, so the change alone may not close the CORDIC.
+     - minor
+     - Judged at the next global route; a bit-exact shortcut (the x step of those stages is 0 or -1, so it can enter the y adder as a carry) is held in reserve.
+     - Run 09 global-route and extracted timing
+   * - C3
+     - The plan's cell count for the CORDIC is the 14-cycle one.
+     - minor
+     - Unit count restated from the next synthesis (124 more flops).
+     - Run 09 synthesis

@@ -375,9 +375,12 @@ length.
      - 2.49 / 0.145
      - 2.67 / 0.161 (1.07 and 1.11 times)
 
-The capacitance is close to the stock value times sign-off's 1.12. The
-resistance is half as large again, because routed nets detour around the
-macros and through the vias that the Steiner length leaves out. Global
+The capacitance is close to the stock value times sign-off's 1.12, so the
+routed length is close to the Steiner length. The resistance is half as large
+again because of layer use and vias: the stock value assumes more of the
+upper, wider layers than this block's short nets get. One factor per net
+class misjudges long upper-layer nets against short local ones, so global
+routing, which knows the layers, stays the stage that judges timing. Global
 routing keeps the per-layer values of the platform, since its estimate was
 within 0.02 ns of the extraction on run 07.
 
@@ -386,12 +389,14 @@ Clock trees
 
 The OCC is the only logic between each clock pin and its tree root. SRAM
 clock pins hang on the register tree, not on a separate macro tree, so each
-SRAM's clock pin lies within 0.3 ns of its capture flops. Insertion is set by
-the farthest sinks. For clk_sys these are the dump reader's capture flops at
-the south-west and south-east SRAM pins, about 1,890 um of routing from the
-north pin. At the slow corner the OCC takes about 0.42 ns, ten buf_16 stages
-at 200 um about 1.34 ns, and two fan-out-8 levels about 0.45 ns, so about
-2.2 ns (2.3 ns derated) against the 2.7 ns limit. That holds only with no
+SRAM's clock pin lies within 0.3 ns of its capture flops. The plan's budget
+took the farthest sinks, the dump reader's capture flops at the south-west
+and south-east SRAM pins, about 1,890 um of routing from the north pin. At
+the slow corner the OCC takes about 0.42 ns, ten buf_16 stages at 200 um
+about 1.34 ns, and two fan-out-8 levels about 0.45 ns, so about 2.2 ns
+(2.3 ns derated). The built trees come out later, at 2.59 ns on run 07,
+because the tree builder adds levels to balance the near sinks against the
+far ones, so the margin to the 2.7 ns limit is about 0.1 ns. That holds only with no
 functional clock gate on that branch, so functional clock gates sit only on
 short branches (the register banks' settings), never on the dump-read capture
 flops, the link registers or the history capture flops. clk_adc stays in the
@@ -399,21 +404,21 @@ south band and is shorter.
 
 The plan first said that the dump SRAMs would move inward to flank the ADC
 gap if the built tree's dump-read branch exceeded 2.4 ns. The built trees
-show that this trigger rests on a wrong premise. The tree builder balances
-every sink of a domain to the latest one, so the domain's insertion is not
-set by the dump branch. On run 07's routed database at slow, the dump-read
+show that the trigger watches the wrong figure. The tree builder balances
+every sink of a domain to a common target that the longest branches set, so
+the domain's insertion is what the 2.7 ns limit needs, and it is measured
+directly. On run 07's routed database at slow (extracted), the dump-read
 branches are 2.527 and 2.462 ns, while the latest clk_sys sink is a register
 bank flop under the north row at 2.589 ns, and every SRAM's branch lies
-between 2.35 and 2.53 ns. Moving the dump SRAMs would shorten their wire but
-not the domain's insertion. What the trigger was meant to protect is the
-dump read path and the 2.7 ns limit, and both are measured directly: the
-dump read paths have 0.740 and 0.748 ns of setup slack at slow, more than
-the history (0.338 and 0.503 ns) and moving-average (0.698 and 0.762 ns)
-SRAMs. So the dump SRAMs stay in the corners, and the own clock report
-gives, for every SRAM at slow and fast in func and capture, its branch
-insertion, the skew between its clock pin and its capture flops (0.3 ns at
-most) and the worst slack of its read paths and of the paths into its
-inputs.
+between 2.35 and 2.53 ns. The dump SRAMs could move at most 212 um each,
+into the ADC gap, which at about 0.13 ns per 200 um trunk stage would gain
+about 0.14 ns. The dump read paths have 0.740 and 0.748 ns of setup slack at
+slow, above the history SRAMs' (0.338 and 0.503 ns) and u_ma1's (0.698 ns)
+and within 0.02 ns of u_ma2's. So the dump SRAMs stay in the corners. The own
+clock report gives, for every SRAM at slow and fast in func and capture, its
+branch insertion, the skew between its clock pin and its capture flops
+(0.3 ns at most) and the worst slack of its read paths and of the paths into
+its inputs, and the domain insertion is held to 2.7 ns in the same report.
 
 The kit's fanout limit of 8 binds clock buffers too, so leaf clusters hold at
 most 7 flops (leaving room for an SRAM clock pin) within 60 um, and any

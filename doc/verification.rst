@@ -35,17 +35,17 @@ link bus exactly two edges behind and zero in reset, the register protocol
    * - ``test=ecc_sweep``
      - Every code position 0 to 46 in both sections, records exact, 47 errors counted in each
    * - ``test=reset_sys``
-     - rst_sys_n alone in mid-traffic and inside a dump burst, a held bank read across it, an access in the first cycle after it, reset values, the case exact after the restart
+     - rst_sys_n alone in mid-traffic and inside a dump burst, a held bank read across it, an access in the first cycle after it, reset values, the case exact after the restart; then rst_sys_n five cycles before a record, inside the combiner's last lane step, with a ``HIST_CTRL`` freeze requested through it: the freeze applies at the first epoch, ``HIST_LAST`` reads 0 and history slot 0 holds what it held before the reset
    * - ``test=reset_adc``
-     - rst_adc_n alone: lost and filling on the first new record, the refill length, no replayed record, intervals, ``ADC_EPOCH`` = 0 in the first cycle, shadows cleared
+     - rst_adc_n alone: lost and filling on the first new record, the refill length, no replayed record, intervals, ``ADC_EPOCH`` = 0 in the first cycle, shadows cleared; then a second rst_adc_n 30 ns after the first ends, while the FIFO restart request is unanswered, with clk_sys stopped from its middle until three epochs after it: the first record after carries lost, comes at least an epoch after clk_sys restarts, and the records after it are one epoch apart
    * - ``test=reset_reg``
      - rst_reg_n alone: a write held across it, SCRATCH cleared, first-cycle access, records unchanged, both banks unchanged
    * - ``test=reset_min``
      - Random settings and traffic; each reset alone and all together, started at every clk_reg cycle of a write to each bank (52 trials); values old or new, never torn
    * - ``test=acquire``
-     - Case ``acquire`` exactly (lanes at m = 1, 20, 21, 23, true time 0.3 cycles, section lengths 1 and 17)
+     - Case ``acquire`` exactly (lanes at m = 1, 20, 21, 23, true time 0.3 cycles, section lengths 1 and 17), with a double error in section 1 after the acquisition: one record carries uncorrectable, ``ECC_MA1_DOUBLE`` reads 1, and every other bit of every record stays exact, because at N = 1 the restarted sum equals the normal one
    * - ``test=restart``
-     - Shadow writes without effect until ``NCO_START``, refill after length writes of 8, 17 and 1, one start for a write near an epoch boundary, the case exact after the restart
+     - Shadow writes without effect until ``NCO_START``, refill after length writes of 8, 17 and 1, one start for a write near an epoch boundary, the case exact after the restart; then, at section lengths 1 and 2, ``NCO_START`` in each clk_reg cycle of the last quarter of an epoch at all four phases of the epochs against clk_reg (each set by a rst_adc_n): every start gives exactly one filling record
    * - ``test=fifo``
      - clk_sys stopped for 35 epochs: ``DUMP_LOST_COUNT``, the 32-epoch backlog in order, lost on the next record, one record per epoch again
    * - ``test=regs``
@@ -62,29 +62,95 @@ Coverage and mutants
 --------------------
 
 Sign-off's coverage check passes (lines and branches at least 90%). Its
-mutant check passes with 26 of 30 mutants caught over all modules and 17 of
-20 in control logic. These survive, and are listed here because no test of
-the bench reaches them:
+mutant check, in ``signoff run signoff/hpd.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the frozen RTL with the
+testbench as described here, catches 28 of 30 mutants drawn over all modules
+(one more was proved equivalent and replaced) and 19 of 20 in control logic,
+against bars of 26 and 14. Before the directed tests below the same draw gave
+26 of 30 and 17 of 20. The table gives every mutant that survived then, by
+its number in the draw.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why it survives
-   * - ``hpd_moving_average`` line 195, bit 4 of ``length_m1`` in ``item_long`` (section 1)
-     - Not reached at N = 1 or 17 either, where the case is compared exactly. No behaviour at the ports was found that depends on it.
-   * - ``hpd_adc_regs`` line 43, ``!served`` stuck at 1
-     - Repeats a clk_adc bank access while the request is up. Every clk_adc register access is idempotent at the ports, so only a counter clear racing a count could show it, and that race has no exact expected value.
-   * - ``hpd_secded_decode`` line 51, the correction flip stuck at 0
-     - It changes only the corrected word that is written back. A written-back word is never read again before it is overwritten, so the write-back cannot be seen at the ports.
-   * - ``u_occ_adc.u_rst.reset_stage1`` stuck at 0
-     - It holds the controller's own flops in reset in function mode, where they do not act; in test mode the reset comes from the pin.
-   * - ``hpd_dump_reader`` line 128, ``state == IDLE`` stuck at 1
-     - A clk_adc reset swept over a whole epoch in 3 ns steps did not show it.
-   * - ``hpd_moving_average`` line 144, ``out_valid`` inverted in section 2's ``finish``
-     - A clk_sys reset swept over an epoch in 5 ns steps did not show it.
-   * - ``hpd_combiner`` line 186, ``stepping`` without reset
-     - The same sweep did not show it.
+     - Caught by
+     - What shows it, or why it survives
+   * - 0: ``hpd_moving_average`` line 195, bit 4 of ``length_m1`` inverted in ``item_long`` (section 1)
+     - ``test=acquire``
+     - ``item_long`` only gives the filling mark of a lane restarted by a double error. At N = 1 the mutant marks that lane filling, so section 2 holds it, and the records after it are flagged and leave the case.
+   * - 5: ``hpd_adc_regs`` line 43, ``!served`` stuck at 1
+     - ``test=restart``
+     - Every clk_adc bank access is made twice, in two cycles in a row. When the first write to ``NCO_START`` lands in the cycle before the epoch boundary, the second sets the start pending again after the boundary has taken it, and a second start follows one epoch later. The refill then has two filling records.
+   * - 9: ``hpd_secded_decode`` line 51, the correction of position 0 stuck at 0 (section 1)
+     - survives
+     - See below.
+   * - 16: ``u_occ_adc.u_rst.reset_stage1`` stuck at 0
+     - survives
+     - See below.
+   * - 92: ``hpd_dump_reader`` line 128, ``state == IDLE`` stuck at 1
+     - ``test=reset_adc``
+     - The reader forgets a seen clk_adc reset as soon as it ends, even in the middle of a FIFO restart. A second rst_adc_n during the first restart request holds the reader in that request. With clk_sys stopped until epochs have been written after the second reset, the design restarts the FIFO again and drops them, while the mutant reads them out as records 287 ns apart.
+   * - 103: ``hpd_moving_average`` line 144, ``out_valid`` inverted in section 2's ``finish``
+     - survives
+     - See below.
+   * - 107: ``hpd_combiner`` line 186, ``stepping`` without reset
+     - ``test=reset_sys``
+     - A rst_sys_n inside a lane step leaves ``stepping`` set, and the combiner runs lane steps on the cleared state after the reset. They write an all-zero record into history slot 0 lane 0 before the first epoch starts. With a freeze requested through the reset, the first epoch writes nothing, so slot 0 keeps the zero record instead of the one from before the reset.
+
+Mutant 9 leaves the overall parity bit (position 0) uncorrected in the word
+that is written back. The decoded sample and the error flags come from the
+data positions, so only the written-back word differs. That word is never
+read again. The word at address (t - N) mod 32 is next written with a new
+sample when the tap pointer reaches it, 32 - N epochs later (in the same step
+when N = 32), and it is read N epochs after that write. A lane reads only
+after N new samples since its restart, and a reset, a length write, an NCO
+start or a double error restarts it, so no read ever returns a written-back
+word. No port, register or record can show the mutant. It shows only in the
+SRAM content, which the interface specification defines (Delay-line words and
+SECDED: each corrected single error is written back with the corrected word).
+A check of the write-back at the pins of the SRAM model catches it in
+``test=ecc`` and ``test=ecc_sweep``. However, sign-off's design check fails a
+testbench that reaches inside the design (``bench/inside``), so the testbench
+does not hold that check.
+
+Mutant 16 holds the clk_adc clock controller's own flops in reset in function
+mode, where the controller's gate is open whatever they hold. In test mode the
+controller's reset comes from rst_adc_n in both designs. So the mutant differs
+only when test_mode rises while rst_adc_n is high. The controller then leaves
+reset with its trigger and scan-enable synchronizers at 1, and a test_shot
+that rises before the next clk_adc edge gives no pulses where the design gives
+two. The ports show a clk_adc shot only through ``ADC_EPOCH``, which the
+specification fixes in capture only to within 11 pulses (the lag of the
+block's epoch boundary and up to three pulses before sample 0). Two missing pulses
+would take an experiment that finds the pulse at which ``ADC_EPOCH`` steps,
+over several captures entered without a reset. The testbench enters capture
+with every reset asserted and has no such experiment.
+
+In mutant 103, section 2 finishes a step only in a cycle in which the
+combiner takes items. Its output is then always taken in the next cycle, and
+it never holds a finished item while it works on the next one, as the design
+does. Back-pressure needs a backlog in the dump FIFO, which needs clk_sys to
+stop. Under back-pressure each item reaches the combiner one cycle later, but
+the combiner still has three items in flight, so its steps, records and
+record times do not change. The records of ``test=fifo`` on the design and on
+the RTL with this mutation applied by hand are the same to the picosecond.
+What remains is that the reader frees slots up to one lane step later. This
+changes which epoch is dropped when clk_sys stops a second time while a
+backlog drains. We simulated that sequence at 72 stop timings, and in 29 of
+them the mutant dropped a different epoch, which also changed the records
+that followed. The specification does not fix the buffering between the FIFO and
+the combiner, so no check written from it can tell which epoch must be
+dropped.
+
+The double reset of ``test=reset_adc`` also shows a departure of the RTL from
+the interface specification (Resets: after any reset the first records are
+marked filling and acquire). The first epoch after the second reset carries
+restart, is written while clk_sys is stopped, and is then dropped by the
+second FIFO restart. So the records after the restart carry lost, but none
+is marked filling or acquire, and the sections go on from their sums from
+before the resets. The testbench checks the restart and the record spacing in
+that sequence, not the refill.
 
 Four-state reset and clock-controller checks
 --------------------------------------------

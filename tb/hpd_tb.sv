@@ -1148,15 +1148,6 @@ module hpd_tb;
     check_est_count("end");
   endtask
 
-  task automatic run_acquire();
-    int start_epoch;
-    int index;
-    start_case_run("acquire", start_epoch);
-    wait_case_record(case_record_count - 1, "acquire", index);
-    if (compared != case_record_count)
-      fail($sformatf("%0d of %0d case records compared", compared, case_record_count));
-  endtask
-
   task automatic run_history();
     int start_epoch;
     int index;
@@ -1485,6 +1476,40 @@ module hpd_tb;
     note($sformatf("sweep read by epoch %0d, %0d case records compared", last_epoch, compared));
   endtask
 
+  // With N = 1 a double error in section 1 restarts the lane with the new sample, which is what the sum
+  // holds anyway, so every record stays exact apart from its uncorrectable flag.
+  task automatic run_acquire();
+    int start_epoch;
+    int index;
+    int double_record = -1;
+    start_case_run("acquire", start_epoch);
+    injection_floor = start_epoch;
+    if (case_length1 != 1 || case_record_count < case_length1 + case_length2 + 12)
+      fail("case acquire needs N1 of 1 and N1 + N2 + 12 records");
+    wait_case_record(case_length1 + case_length2 + 1, "acquire", index);
+    if (index < 0)
+      return;
+
+    // section 1 double error at N = 1
+    compare_mask = STATUS_COMPARED & ~8'h10;
+    inject(0, harmonics - 1, 9, 30, 1, 1);
+    wait_record(record_of_epoch(window_last[0]) + 1, 8.0 * EPOCH_NS, "section 1 double error");
+    for (int r = compare_first_record; r < record_count; r++)
+      if (record_word[r][UNCORRECTABLE]) begin
+        if (epoch_of_record(r) < window_first[0] || epoch_of_record(r) > window_last[0] || double_record >= 0)
+          fail($sformatf("record %0d carries uncorrectable", r));
+        double_record = r;
+      end
+    if (double_record < 0)
+      fail("no record carries uncorrectable after the section 1 double error");
+    reg_expect(ADDR_ECC_MA1_DOUBLE, 1, "section 1 double errors");
+    reg_expect(ADDR_ECC_MA1_SINGLE, 0, "section 1 single errors");
+
+    wait_case_record(case_record_count - 1, "acquire", index);
+    if (compared != case_record_count)
+      fail($sformatf("%0d of %0d case records compared", compared, case_record_count));
+  endtask
+
   // case start through the acquisition
   task automatic prologue(input string name, output int acquired);
     int start_epoch;
@@ -1567,6 +1592,73 @@ module hpd_tb;
         reg_write(case_writes[i][39:32], case_writes[i][31:0]);
     start_nco(-1, start_epoch);
     wait_case_record(case_length1 + case_length2 + 1, "after rst_sys_n", index);
+    if (index < 0)
+      return;
+    reset_in_lane_step();
+  endtask
+
+  // A clk_sys reset in the last lane step of an epoch, with a history freeze requested through the reset.
+  // The freeze takes effect at the first epoch after the reset, so the history memories must still hold
+  // what they held before it.
+  task automatic reset_in_lane_step();
+    logic [63:0] kept [0:7];
+    logic [31:0] low_word;
+    logic [31:0] high_word;
+    logic [31:0] value;
+    longint next_record_ps;
+    int last;
+    wait_port_idle();
+    if (records_since_reset < 2 || records_since_reset > 60)
+      fail($sformatf("%0d records since rst_sys_n, so history slot 0 may be written during its reads",
+                     records_since_reset));
+    reg_write(ADDR_HIST_INDEX, 0);
+    for (int k = 0; k < harmonics; k++) begin
+      reg_read(ADDR_HIST_DATA_LO, low_word);
+      reg_read(ADDR_HIST_DATA_HI, high_word);
+      kept[k] = {high_word, low_word};
+    end
+
+    // A lane step takes ten cycles, and the record leaves at the end of the last one, so a reset five
+    // cycles before the next record lands inside that step.
+    port_acquire();
+    last = record_count;
+    wait_record(last, 2.0 * EPOCH_NS, "record before the reset");
+    next_record_ps = record_ps[last] + EPOCH_PS - 5 * longint'(2000.0 * sys_half_ns);
+    while (now_ps() < next_record_ps)
+      #0.5;
+    move_off_edges(RESET_NS);
+    fork
+      begin
+        assert_resets(1, 0, 0);
+        #(RESET_NS);
+        release_resets();
+      end
+      begin
+        @(negedge clk_reg);
+        transfer_now(1, ADDR_HIST_CTRL, 1, value);
+      end
+    join
+    port_release();
+    if (record_count != last + 1)
+      fail($sformatf("record %0d came before the timed rst_sys_n", last + 1));
+
+    for (int i = 0; i < 20; i++) begin
+      reg_read(ADDR_HIST_CTRL, value);
+      if (value[1])
+        break;
+    end
+    if (value != 3)
+      fail($sformatf("HIST_CTRL reads %h after a freeze requested through rst_sys_n", value));
+    reg_expect(ADDR_HIST_LAST, 0, "HIST_LAST frozen at the first epoch after rst_sys_n");
+    reg_write(ADDR_HIST_INDEX, 0);
+    for (int k = 0; k < harmonics; k++) begin
+      reg_read(ADDR_HIST_DATA_LO, low_word);
+      reg_read(ADDR_HIST_DATA_HI, high_word);
+      if ({high_word, low_word} != kept[k])
+        fail($sformatf("history slot 0 lane %0d holds %h after rst_sys_n and a freeze, %h before", k,
+                       {high_word, low_word}, kept[k]));
+    end
+    reg_write(ADDR_HIST_CTRL, 0);
   endtask
 
   task automatic run_reset_adc();
@@ -1654,6 +1746,58 @@ module hpd_tb;
         reg_write(case_writes[i][39:32], case_writes[i][31:0]);
     start_nco(-1, start_epoch);
     wait_case_record(case_length1 + case_length2 + 1, "after rst_adc_n", index);
+    if (index < 0)
+      return;
+    reset_in_fifo_restart();
+  endtask
+
+  // rst_adc_n twice, the second while the FIFO restart request after the first is still unanswered, and
+  // clk_sys stopped from the middle of the second reset until three epochs after it. The clk_sys side has
+  // seen the second reset, so it restarts the FIFO once more and no epoch written while it stood still
+  // gives a record.
+  task automatic reset_in_fifo_restart();
+    int first;
+    longint restart_ps;
+    port_acquire();
+    @(negedge clk_reg);
+    #(reg_half_ns / 2.0);
+    move_off_edges(RESET_NS);
+    assert_resets(0, 1, 0);
+    #(RESET_NS);
+    release_resets();
+
+    // The second reset must start while the restart request after the first is still unanswered, which is
+    // from about 10 to 50 ns after the release.
+    #30.0;
+    move_off_edges(RESET_NS);
+    assert_resets(0, 1, 0);
+    #(RESET_NS / 2.0);
+    latency_check = 0;
+    sys_clock_enable = 0;
+    #(RESET_NS / 2.0);
+    release_resets();
+    wait_epochs(3);
+    sys_clock_enable = 1;
+    restart_ps = now_ps();
+    port_release();
+
+    first = record_count;
+    wait_record(first + 4, 10.0 * EPOCH_NS, "records after the second rst_adc_n");
+    if (record_count <= first + 4)
+      return;
+    if (!record_word[first][LOST])
+      fail($sformatf("first record after the second rst_adc_n: %s, expected lost",
+                     record_text(record_word[first])));
+    if (record_ps[first] - restart_ps < EPOCH_PS)
+      fail($sformatf("record %0d came %0d ps after clk_sys restarted, before a new epoch could end", first,
+                     record_ps[first] - restart_ps));
+    for (int r = first + 1; r <= first + 4; r++)
+      if (record_ps[r] - record_ps[r-1] < EPOCH_PS - 28_000)
+        fail($sformatf("records %0d and %0d only %0d ps apart after the second rst_adc_n", r - 1, r,
+                       record_ps[r] - record_ps[r-1]));
+    restart_mapping();
+    latency_check = 1;
+    wait_record(record_count + 2, 4.0 * EPOCH_NS, "records with the latency check again");
   endtask
 
   task automatic run_reset_reg();
@@ -1797,9 +1941,13 @@ module hpd_tb;
   // a write that restarts lanes, and the refill that follows within three records
   task automatic restart_refill(input logic [7:0] address, input logic [31:0] value, input int low, input int high,
                                 input string what);
-    int first;
     reg_write(address, value);
-    first = request_records;
+    refill_after_request(low, high, what);
+  endtask
+
+  // the refill that follows the last register write within three records
+  task automatic refill_after_request(input int low, input int high, input string what);
+    int first = request_records;
     wait_record(first + 3, 5.0 * EPOCH_NS, what);
     while (first < request_records + 3 && first < record_count - 1 && !record_word[first][FILLING])
       first++;
@@ -1808,6 +1956,45 @@ module hpd_tb;
       return;
     end
     check_refill(first, low, high, what);
+  endtask
+
+  // NCO_START requests in every clk_reg cycle of the last quarter of an epoch, at all four phases of the
+  // epochs against clk_reg, so that one bank access lands in the cycle before the block's epoch boundary.
+  // Section lengths of 1 and 2 make a start show as exactly one filling record, and a second start as two.
+  task automatic start_at_boundaries();
+    logic [31:0] value;
+    int first;
+    int sample;
+    compare_stop_epoch = epoch_of_record(record_count);
+    reg_write(ADDR_MA1_LENGTH, 0);
+    reg_write(ADDR_MA2_LENGTH, 1);
+    wait_record(request_records + 3, 5.0 * EPOCH_NS, "lengths 1 and 2");
+    for (int phase = 0; phase < 4; phase++) begin
+      // rst_adc_n moves the epochs by one clk_adc cycle against clk_reg
+      port_acquire();
+      @(negedge clk_reg);
+      #(reg_half_ns / 2.0 + 2.0 * adc_half_ns * phase);
+      move_off_edges(RESET_NS);
+      first = record_count;
+      assert_resets(0, 1, 0);
+      #(RESET_NS);
+      release_resets();
+      port_release();
+      wait_record(first + 4, 10.0 * EPOCH_NS, "records after rst_adc_n");
+      while (first < record_count - 1 && !record_word[first][LOST])
+        first++;
+      check_refill(first, 1, 1, "refill after rst_adc_n at lengths 1 and 2");
+
+      for (int position = 48; position < 64; position += 4) begin
+        port_acquire();
+        wait_epoch_sample(position, position + 3);
+        sample = sample_now % 64;
+        transfer_now(1, ADDR_NCO_START, 1, value);
+        port_release();
+        refill_after_request(1, 1, $sformatf("NCO_START at sample %0d of the epoch, phase %0d", sample, phase));
+        wait_record(record_count, 2.0 * EPOCH_NS, "start sweep");
+      end
+    end
   endtask
 
   task automatic run_restart();
@@ -1862,6 +2049,7 @@ module hpd_tb;
     start_nco(-1, start_epoch);
     wait_case_record(case_length1 + case_length2 + 1, "after the restart", index);
     reg_expect(ADDR_NCO_START, 0, "NCO_START after the start applied");
+    start_at_boundaries();
   endtask
 
   task automatic run_fifo();
@@ -2363,7 +2551,7 @@ module hpd_tb;
       "reset_reg": set_run(7731, 200.0);
       "reset_min": set_run(8189, 300.0);
       "acquire": set_run(9413, 150.0);
-      "restart": set_run(4567, 200.0);
+      "restart": set_run(4567, 300.0);
       "fifo": set_run(2213, 250.0);
       "regs": set_run(6851, 250.0);
       default: set_run(1237, 10.0);
