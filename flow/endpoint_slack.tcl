@@ -8,15 +8,15 @@ source $flow_dir/settings.tcl
 source $flow_dir/corners.tcl
 read_db $::env(ES_DB)
 source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
+
+# Ideal clocks before the tree, as the placement stage times them
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc $constraints_dir/hpd_common.sdc
 read_sdc $constraints_dir/hpd_func.sdc
-set_routing_layers -signal $signal_layers -clock $signal_layers
-
-# Ideal clocks before the tree
-if {[llength [get_cells -quiet clkbuf_*]]} {
+if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+set_routing_layers -signal $signal_layers -clock $signal_layers
 set kind $::env(ES_PARASITICS)
 switch $kind {
   stock {
