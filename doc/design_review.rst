@@ -195,3 +195,74 @@ latency (625 to 632 ns against 1,500 ns). No functional fault was found.
      - minor
      - Unit count restated from the next synthesis (124 more flops).
      - Run 09 synthesis
+
+Closure review
+--------------
+
+A review of the first full pass (run 07) found the faults below. Each was
+fixed at its cause; the covering run or test is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Placement and tree estimates read about 0.5 ns optimistic against global route and extraction, so early repair worked on the wrong numbers.
+     - serious
+     - Wire RC for placement and the tree calibrated per net class on run 07's extraction (doc/plan.rst, Wire estimates). It takes away about 0.21 of the 0.37 ns of optimism on the 20 worst endpoints; global route stays the judging stage.
+     - Endpoint table of runs 08 and 09 (placement, tree, global route, extracted; stock and calibrated)
+   * - L2
+     - The worst path (u_ma_sec1 lane sums) was read as a carry chain.
+     - serious
+     - The path was 2.2 ns of rebuffer chain, not adder depth; chains are removed at placement and after the tree. The arithmetic path classes were read at global route: the CORDIC's doubled stages with the widest y were 0.65 ns short, and the CORDIC now takes 16 cycles (iterations 9 to 12 one to a stage).
+     - Run 08 and 09 records
+   * - L3
+     - Setup repair before routing was held to sizing, because legalization moved new buffers far.
+     - serious
+     - The clk_adc band region reached beside the dump SRAMs, and global placement put 2,232 band cells on them. The band is now one rectangle above them, and repair buffers again at placement and after the tree (no cell moved over 10 um after repair at placement in run 09).
+     - Legalization reports of runs 08 and 09
+   * - L4
+     - History SRAM pins saw 0.719 ns of slew and 78.5 fF of load.
+     - serious
+     - Capture flops at A_DOUT and a buffer at each signal input, placed at the pins.
+     - Sign-off electrical on run 09
+   * - L5
+     - The ECO left one antenna net, since it could not repair antennas.
+     - minor
+     - Antenna rounds in the ECO, each in an incremental global route of its own.
+     - Sign-off antenna on run 09 (no antenna net after either ECO round, so the rounds did not run)
+   * - L6
+     - (a) The plan's double-width trunk is not used; (b) the dump-read branch is over the plan's 2.4 ns trigger.
+     - minor
+     - (a) Still open: with the rule, the ECO's detailed routing left the clk_adc port net unconnected (side run on run 08's tree); a variant without the rule on pin nets was tried on run 09's tree. (b) Trigger dropped with figures (reviews T1 to T5).
+     - Own clock report of run 09; signoff/pending row clock_trunk
+   * - L7
+     - About 10,500 cells come from the flow, unexplained.
+     - minor
+     - Cells broken down by kind and stage (``make cell-report``); planned size restated (doc/plan.rst).
+     - Run 09 cell breakdown
+   * - L8
+     - The clock controllers were simulated only on the synthesized netlist.
+     - serious
+     - ``make sim-occ-final``: both controllers on the routed netlist with SDF from the extracted parasitics at slow and fast.
+     - ``make sim-occ-final`` on run 09
+   * - L9
+     - Seven mutants survived.
+     - minor
+     - Four more caught by directed tests; three argued in doc/verification.rst.
+     - Sign-off mutants: 28 of 30 and 19 of 20
+   * - L10
+     - Run records lacked the tool's lines and a complete run table.
+     - minor
+     - Records 08 and 09 give the path, congestion and violation lines; runs/README.rst's table covers every run.
+     - runs/
+   * - L11
+     - The layout pictures showed every layer hatched.
+     - minor
+     - Placement by unit and routed clock trees (``make pictures``).
+     - runs/place.png, runs/clock_tree.png

@@ -242,10 +242,61 @@ The plan's estimates add up to about 29,000 synthesized cells, and about
 counts come from each unit synthesized alone (Yosys, slow Liberty), and add
 up to about 32,600 at H = 4. The sections, the CORDIC and the combiner's
 42 x 25 multiplier are about twice their estimates, so the block is larger
-than planned: the flow's synthesis gives 39,639 cells at H = 4 and 44,541 are
-placed (run 02). H is the value within 4 to 8 whose placed count comes
-nearest 33,000, which is 4. The mixer bank (capture, NCOs and mixers) is
-about 10,100 cells at H = 4.
+than planned. H is the value within 4 to 8 whose placed count comes nearest
+33,000, which is 4. The mixer bank (capture, NCOs and mixers) is about
+10,100 cells at H = 4.
+
+The corrected planned size at H = 4 is the one the flow builds. Run 09
+(``make cell-report``, cells by kind in each stage's database) gives:
+
+.. list-table:: Cells of run 09 by kind, H = 4
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Added by
+   * - synthesized logic (flops and gates, synthesis buffers removed)
+     - 38,527
+     - synthesis
+   * - tie cells
+     - 1,350
+     - synthesis, one per tied pin (1,236 of them at the SRAMs' BIST and mask inputs)
+   * - slew, capacitance, fanout and wire-length buffers
+     - 6,372
+     - placement (6,135), global route (233), ECO (3)
+   * - clock tree buffers and inverters
+     - 1,375
+     - clock-tree stage
+   * - hold delay cells and buffers, function mode
+     - 626
+     - clock-tree stage (527), global route (77), ECO (22)
+   * - hold delay cells and buffers, shift mode
+     - 511
+     - hold stage
+   * - port buffers
+     - 432
+     - placement
+   * - setup repair buffers and clones
+     - 164
+     - placement (3), global route (160), clock-tree stage (1)
+   * - SRAM pin buffers
+     - 150
+     - placement, at the history SRAM inputs
+   * - scan port buffers and output gates
+     - 24
+     - placement
+   * - placed cells
+     - 49,531
+     - 
+   * - antenna diodes, fill
+     - 60 and 72,344
+     - hold and routing stages
+
+So about 9,650 cells (19% of the placed count) come from the flow, two thirds
+of them repair buffers for slew, capacitance and long wires, and the
+planned size at H = 4 is about 49,500 placed cells against the
+specification's 33,000. Shift-mode hold cells are 1% of the placed count,
+so chain order against the tree leaves was not changed for them.
 
 Throughput and cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

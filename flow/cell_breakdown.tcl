@@ -28,10 +28,11 @@ proc kind_of {name master} {
     sg13g2_tiehi - sg13g2_tielo {return tie}
   }
   switch -glob -- $name {
-    *_pin_buffer {return sram_pin}
+    *_pin_buffer* {return sram_pin}
+    *_input_buffer* {return port}
     *_split_buffer* {return clock_split}
     clkbuf_* - clkload* - delaybuf_* - clknet* {return clock}
-    input* - output* - *_input_buffer {return port}
+    input* - output* {return port}
     scan_in* - scan_out* {return scan}
     place* - fanout* - wire* - load_slew* - max_length* - max_cap* - max_slew* {return design_repair}
     rebuffer* - clone* - split* - gate_clone* {return setup_repair}
