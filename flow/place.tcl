@@ -68,6 +68,36 @@ puts "clk_adc band: $joined port buffers joined"
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock controllers at their clock pins
+# The OCC is the only logic between a clock pin and its tree root. Global placement put u_occ_sys
+# by the south test pins in run 09, 1,050 um from the north clk_sys pin, which took clk_sys
+# insertion to 3.303 ns against 2.7. Each controller's cells move just inside the core at their pin,
+# and legalization finishes them.
+set core [$block getCoreArea]
+set row_dbu [expr {round($row_height * $dbu)}]
+foreach {prefix pin} {u_occ_sys clk_sys u_occ_adc clk_adc u_mux_reg clk_reg} {
+  set pin_box [[$block findBTerm $pin] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {[$pin_box yMin] > [$core yMax]} {
+    set y [expr {[$core yMax] - 2 * $row_dbu}]
+  } else {
+    set y [expr {[$core yMin] + $row_dbu}]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}.* [$inst getName]] && ![$inst isFixed]} {
+      $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y
+      incr moved
+    }
+  }
+  if {!$moved} {
+    error "no cell of $prefix found"
+  }
+  puts "$prefix: $moved cells at the $pin pin"
+}
+
 # SRAM pins
 # Dump and history reads are captured next to their data-out pins, where the read margin leaves no
 # room for wire. Each capture flop moves over its pin, just clear of the halo, and legalization

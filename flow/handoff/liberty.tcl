@@ -11,23 +11,14 @@ read_corner_liberty $corner
 read_db $from/final.odb
 read_spef $from/final_$corner.spef
 
-# The model counts a clock port's driving cell into every arc, and the chip's own driver
-# takes its place, so the constraints are read without set_driving_cell. The transitions
-# that the driving cell gives at each input (port_slews.tcl) stand in for it, because
-# the model's checks and clock-to-output keep no dependence on the input transition.
+# The model is written with the driving cell of the constraints at every input, so that each
+# arc holds the driver's delay into the pin's own net as the flat layout has it. A slew at the
+# pin stands in for the driver only while the pin net is short. On a long one (clk_sys and
+# rst_sys_n in run 09) the ideal source adds the net's whole wire delay and slew degradation.
+# The chip adds its own driver's delay into the model's lumped pin capacitance, so that delay
+# of the driving cell is taken out of the arcs below.
 file mkdir $out/work
-set channel [open $out/hpd_func.sdc]
-set constraints [read $channel]
-close $channel
-set channel [open $out/work/${name}_model.sdc w]
-foreach line [split $constraints \n] {
-  if {![regexp {^\s*set_driving_cell\s} $line]} {
-    puts $channel $line
-  }
-}
-close $channel
-read_sdc $out/work/${name}_model.sdc
-read_sdc $out/work/${name}_slews.sdc
+read_sdc $out/hpd_func.sdc
 
 write_timing_model -library_name $name -cell_name hpd $out/work/${name}_raw.lib
 
@@ -76,6 +67,89 @@ foreach port [all_outputs] {
     }
   }
 }
+
+# Driver delay into the lumped load of each input
+set_delay_calculator lumped_cap
+report_checks -path_delay min_max -group_path_count 1 > /dev/null
+set drive_delays [dict create]
+foreach input [all_inputs] {
+  set port [get_full_name $input]
+  set port_pin [sta::get_port_pin $input]
+  set load ""
+  foreach pin [get_pins -of_objects [get_nets $port]] {
+    if {[get_property $pin direction] eq "input"} {
+      set load $pin
+      break
+    }
+  }
+  if {$load eq ""} {
+    error "input $port drives no cell"
+  }
+  # Inputs held by case analysis or never timed have no arrival, and no arcs either
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      set from [get_property $port_pin arrival_${side}_$edge]
+      set to [get_property $load arrival_${side}_$edge]
+      if {[string is double -strict $from] && [string is double -strict $to] && abs($from) < 1e6 && abs($to) < 1e6} {
+        dict set drive_delays $port $edge $side [expr {$to - $from}]
+      }
+    }
+  }
+}
+
+# Shift of every delay and constraint table. Arcs from a clock come earlier by its driver's
+# delay, and a setup check grows (a hold check shrinks) by the clock's less the data's.
+proc drive_delay {port edge side} {
+  global drive_delays
+  set edge [string map {rising rise falling fall} $edge]
+  if {![dict exists $drive_delays $port $edge $side]} {
+    error "no $side $edge driver delay at $port"
+  }
+  return [dict get $drive_delays $port $edge $side]
+}
+set lines {}
+set pin ""
+set related ""
+set type ""
+set table ""
+foreach line [split $model \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\) \{} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {^\s*timing\(\) \{} $line]} {
+    set related $pin
+    set type ""
+  } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(\w+)\([^)]*\) \{} $line -> table]} {
+  } elseif {$type ne "" && $table in {cell_rise cell_fall rise_constraint fall_constraint}
+            && [regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent values]} {
+    set data_edge [lindex [split $table _] [expr {$table in {cell_rise cell_fall} ? 1 : 0}]]
+    switch -regexp -matchvar match -- $type {
+      {^(rising|falling)_edge$} {
+        set shift [expr {-[drive_delay $related [lindex $match 1] max]}]
+      }
+      {^setup_(rising|falling)$} {
+        set shift [expr {[drive_delay $related [lindex $match 1] max] - [drive_delay $pin $data_edge max]}]
+      }
+      {^hold_(rising|falling)$} {
+        set shift [expr {[drive_delay $pin $data_edge min] - [drive_delay $related [lindex $match 1] min]}]
+      }
+      {^(max|min)_clock_tree_path$} {
+        set shift [expr {-[drive_delay $pin $data_edge [lindex $match 1]]}]
+      }
+      default {
+        error "timing type $type from $related to $pin is not handled"
+      }
+    }
+    set shifted {}
+    foreach value [split $values ,] {
+      lappend shifted [format %.5f [expr {$value + $shift}]]
+    }
+    set line "${indent}values(\"[join $shifted ,]\");"
+  }
+  lappend lines $line
+}
+set model [join $lines \n]
 
 set channel [open $out/$name.lib w]
 puts $channel "/* Generated from the final database, its $corner parasitics and hpd_func.sdc by flow/handoff/liberty.tcl (make handoff) */"

@@ -47,12 +47,8 @@ run lef $openroad_run flow/handoff/lef.tcl
 run netlist $openroad_run flow/handoff/netlist.tcl
 wait_all
 
-# Models after the input transitions that stand in for the driving cell
-for corner in slow fast; do
-  run "port_slews_$corner" env HANDOFF_CORNER=$corner $openroad_run flow/handoff/port_slews.tcl
-done
+# Pin order and models
 run pin_order $openroad_run flow/handoff/pin_order.tcl
-wait_all
 for corner in slow fast; do
   run "liberty_$corner" env HANDOFF_CORNER=$corner $openroad_run flow/handoff/liberty.tcl
 done

@@ -1,5 +1,5 @@
 # Bad input for the Liberty check: the slow model written with the driving cell of the
-# constraints in place, so that its arcs count the port drivers
+# constraints in place and its delay left in the arcs, so that they count the port drivers
 # Environment: HANDOFF_FROM, HANDOFF_OUT, CASE_OUT
 
 set root [file normalize [file dirname [info script]]/../..]

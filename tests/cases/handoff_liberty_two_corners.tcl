@@ -8,6 +8,5 @@ source $root/flow/corners.tcl
 read_db $from/final.odb
 read_spef -corner slow $from/final_slow.spef
 read_spef -corner fast $from/final_fast.spef
-read_sdc $out/work/hpd_fast_1p32V_m40C_model.sdc
-read_sdc $out/work/hpd_fast_1p32V_m40C_slews.sdc
+read_sdc $out/hpd_func.sdc
 write_timing_model -scene fast -library_name hpd_fast_1p32V_m40C -cell_name hpd $::env(CASE_OUT)
