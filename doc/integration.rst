@@ -181,17 +181,15 @@ straps and land on them through TopVia2 at the crossings. Every chip VDD
 strap that crosses the block should land on all 24 VDD straps, and every VSS
 strap on all 24 VSS straps.
 
-Run 07's static IR drop (0.18% on VDD, 0.14% on VSS, below) was computed
-with each TopMetal1 strap held at the supply over its whole length, because
-sign-off's ir check fed each net over its 24 pin shapes and no feed points
-were set. The figure therefore holds only if the chip's TopMetal2 straps
-cross every block strap of the same net at close spacing, with a via array
-at each crossing, so that the drop along TopMetal1 between crossings stays
-small. The drop with feed points at a given TopMetal2 pitch was not
-measured. Once the chip's TopMetal2 plan is known, we rerun sign-off's ir
-check with its crossings as the feed points. The 3% limit per rail counts
-from the block's TopMetal1 straps inward, and the chip's own drop down to
-those straps adds to it.
+The static IR drop is measured with the chip's supply modelled as TopMetal2
+straps 400 um apart, which cross every TopMetal1 strap at y = 190, 590 and
+990 um: sign-off's ir check feeds each net only at those 72 points
+(``[power]`` sources in the sign-off configuration). Run 09 gave 0.187%
+(2.24 mV) at 69.1 mW against the 3% limit. The figure holds if the chip's
+TopMetal2 straps cross the block at that pitch or closer, each with a via
+array on every block strap of its net. With whole straps held at the supply,
+run 07 gave 0.18%. The 3% limit per rail counts from the block's TopMetal1
+straps inward, and the chip's own drop down to those straps adds to it.
 
 The current that enters each strap, summed over its TopVia1 connections to
 the Metal5 straps below, is the chip's figure for sizing its vias. It comes

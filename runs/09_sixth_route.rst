@@ -93,3 +93,40 @@ ECO. They are the crossings that the hold stage lengthened after global
 route, so the early columns show the hold cells' 2 ns, not the wire estimate.
 
 .. include:: 09_endpoints.rst
+
+Sign-off and own checks
+-----------------------
+
+``make signoff`` on run 09 (with ``--record``, which wrote runs/signoff.csv):
+26 checks passed, among them slack (setup +0.114 ns and hold +0.062 ns
+worst over func, shift and capture at slow, typical and fast), electrical
+(the history SRAM pins within their Liberty limits), antenna, routing, drc
+(0 markers, 1,430 s), lvs, ir (0.187%, 2.24 mV, fed at the 72 crossing points
+a net) and crossings. The verdict was SIGNOFF FAIL only because the pending
+rows for antenna, slack and electrical no longer had anything under them;
+they are removed. Own checks: scan shift 25 of 25, four-state reset on the
+RTL and three netlists, both OCC simulations (1,553 of 1,553 checks on the
+routed netlist at slow and at fast), floorplan check, all passed.
+
+Two own checks failed. The hand-off Liberty models were 21 ps off the flat
+design at slow on every clk_sys port, because the model took the clock pin
+as an ideal ramp while run 09's clk_sys pin net had become a long wire; the
+generator now writes the model with the driving cells and takes their delay
+back out. And the clock report failed on insertion:
+
+::
+
+    FAIL clk_sys insertion 3.303 ns (limit 2.7) at u_sys_regs.g_lane[1].gain_t_value[0]$_DFF_PN0_/CLK, clock clk_sys
+    PASS clk_sys skew 0.470 ns (limit 0.6) over 3665 sinks
+
+The clock path showed why: clk_sys enters at the north pin, runs 1,050 um on
+one repair buffer (``wire17011``, 0.266 pF) to ``u_occ_sys``, which global
+placement had put by the south test pins at (1,102, 121) um, and the tree
+then climbs back north. The controller reached 1.471 ns, against 0.892 ns in
+run 07 where it sat by the pin. The flow now places each controller at its
+clock pin after global placement (commit 4efb8b7).
+
+.. figure:: 09_clock_tree.png
+
+   Run 09's routed clock trees (``scripts/layout_pictures.py``): both clock
+   controllers (black) sit by the south pins, and clk_sys climbs back north.

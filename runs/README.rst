@@ -76,17 +76,36 @@ ideal. Hold before the clock tree is not meaningful and is not listed.
      - 0 router and 0 KLayout markers; 2 antenna nets
      - 121,579 instances with fill, 794,410 um2 of cells
    * - 07
-     - see ``07_fourth_route.rst``
+     - 30b47d2 (flow), 555231a (RTL)
      - GDS, after two ECO rounds; ``make signoff``
      - -0.270 / -3.114 (extracted, 1.12 times the capacitance)
      - +0.114
      - +0.052 fast (func)
      - 0 at global routing
      - 0 router markers; 1 antenna net
-     - see the README
+     - 49,075 placed cells, 801,992 um2
+   * - 08
+     - fbdce08, a3fdef8 (flow), 555231a (RTL)
+     - GDS, after two ECO rounds; sign-off not run
+     - -0.171 / -1.563 (extracted; -0.674 at global route)
+     - +0.134
+     - +0.052 fast (func)
+     - 0 at global routing
+     - 0 router markers; 0 antenna nets
+     - 122,624 instances with fill
+   * - 09
+     - a3fdef8 (flow), cc20405 (RTL)
+     - GDS, after two ECO rounds; ``make signoff``
+     - +0.114 / 0 (extracted; -0.102 at global route)
+     - +0.305
+     - +0.062 fast (func and capture)
+     - 0 at global routing
+     - 0 router markers, 0 KLayout markers, LVS clean; 0 antenna nets
+     - 49,531 placed cells, 816,215 um2; clk_sys insertion 3.303 ns (own clock report)
 
 From run 04 on, timing is extracted with the kit's nominal rules unless a row
 says otherwise; sign-off's slow corner takes 1.12 times that capacitance.
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_trees.rst``,
-``04_first_route.rst``, ``05_second_route.rst``, ``06_third_route.rst``, ``07_fourth_route.rst``.
+``04_first_route.rst``, ``05_second_route.rst``, ``06_third_route.rst``, ``07_fourth_route.rst``,
+``08_fifth_route.rst``, ``09_sixth_route.rst``.
