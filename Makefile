@@ -52,7 +52,7 @@ $(STAMPS)/place: $(FLOW_BUILD)/pdn.odb FORCE
 	  flow/legalize_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(STAMPS)/cts: $(FLOW_BUILD)/place.odb FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/cts.tcl flow/corners.tcl flow/slack_report.tcl flow/settings.tcl \
-	  flow/rebuffer_chains.tcl flow/legalize_report.tcl \
+	  flow/rebuffer_chains.tcl flow/legalize_report.tcl flow/occ_clock_chains.tcl \
 	  constraints/hpd_common.sdc constraints/hpd_func.sdc $(KIT_VIEWS) $(FAST_VIEWS)
 $(STAMPS)/grt: $(FLOW_BUILD)/cts.odb FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/grt.tcl flow/corners.tcl flow/slack_report.tcl flow/settings.tcl \

@@ -15,6 +15,7 @@ set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex 
 set_wire_rc -clock -resistance [lindex $wire_rc_clock 0] -capacitance [lindex $wire_rc_clock 1]
 source $flow_dir/rebuffer_chains.tcl
 source $flow_dir/legalize_report.tcl
+source $flow_dir/occ_clock_chains.tcl
 read_sdc $constraints_dir/hpd_common.sdc
 read_sdc $constraints_dir/hpd_func.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -65,7 +66,8 @@ puts "SRAM clock pins off the tree: [expr {[llength $sram_pins] / 2}]"
 # Buffers every 200 um on the long runs, as budgeted for the clk_sys branch to the south SRAMs.
 # A buf_16 at each root takes the OCC output into the first level.
 # Delay buffers for macro latency are turned off. The latency balancer still puts a chain of them
-# ahead of each OCC's own control flops (23 on clk_sys), which this option does not prevent.
+# ahead of each OCC's own control flops (23 on clk_sys), which this option does not prevent, so
+# the chains are taken out below.
 # No non-default rule, since repair_timing after the tree can stop on it with ODB-0445.
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
@@ -76,6 +78,8 @@ clock_tree_synthesis \
   -distance_between_buffers 200 \
   -delay_buffer_derate 0 \
   -apply_ndr none
+
+remove_controller_chains
 
 # SRAM clock pins onto the register tree
 foreach {iterm flop_pin} $sram_pins {
