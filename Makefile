@@ -68,7 +68,8 @@ $(STAMPS)/eco1: $(FLOW_BUILD)/route.odb FORCE
 	  flow/slack_report.tcl flow/settings.tcl constraints/hpd_common.sdc constraints/hpd_func.sdc $(KIT_VIEWS) $(FAST_VIEWS)
 $(STAMPS)/eco: $(FLOW_BUILD)/eco1.odb FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< $(FLOW_BUILD)/eco1_slow.spef $(FLOW_BUILD)/eco1_fast.spef flow/eco.tcl flow/corners.tcl \
-	  flow/slack_report.tcl flow/settings.tcl constraints/hpd_common.sdc constraints/hpd_func.sdc $(KIT_VIEWS) $(FAST_VIEWS)
+	  flow/slack_report.tcl flow/settings.tcl flow/crossing_bounds.tcl constraints/hpd_common.sdc constraints/hpd_shift.sdc \
+	  $(KIT_VIEWS) $(FAST_VIEWS)
 $(STAMPS)/timing: $(FLOW_BUILD)/place.odb FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/report_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 
@@ -93,7 +94,8 @@ grt: $(FLOW_BUILD)/grt.odb
 hold: $(FLOW_BUILD)/hold.odb
 route: $(FLOW_BUILD)/route.odb
 
-# ECO stage on the routed database in two rounds, the second writing the final database, DEF and netlist
+# ECO stage on the routed database in two rounds: sizing and hold in func mode, then hold in shift mode
+# with func's crossing bounds, which writes the final database, DEF and netlist
 .PHONY: eco gds
 eco: $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/eco1.odb: $(STAMPS)/eco1
@@ -101,7 +103,7 @@ $(FLOW_BUILD)/eco1.odb: $(STAMPS)/eco1
 	ECO_FROM=route ECO_TO=eco1 /usr/bin/time -f "eco1 %e s" -o $(FLOW_BUILD)/reports/eco1.time \
 	  $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco1.log 2>&1
 $(FLOW_BUILD)/final.odb: $(STAMPS)/eco
-	ECO_FROM=eco1 ECO_TO=final /usr/bin/time -f "eco %e s" -o $(FLOW_BUILD)/reports/eco.time \
+	ECO_MODE=shift ECO_FROM=eco1 ECO_TO=final /usr/bin/time -f "eco %e s" -o $(FLOW_BUILD)/reports/eco.time \
 	  $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1
 
 # GDS from the final DEF

@@ -15,13 +15,24 @@ set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $constraints_dir/hpd_common.sdc
-read_sdc $constraints_dir/hpd_func.sdc
+# A round repairs in func mode, or hold only in shift mode with func's crossing bounds kept
+set eco_mode func
+if {[info exists ::env(ECO_MODE)]} {
+  set eco_mode $::env(ECO_MODE)
+}
+if {$eco_mode ni {func shift}} {
+  error "ECO_MODE $eco_mode is neither func nor shift"
+}
+read_sdc $constraints_dir/hpd_$eco_mode.sdc
+if {$eco_mode eq "shift"} {
+  source $flow_dir/crossing_bounds.tcl
+}
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal $signal_layers -clock $signal_layers
 read_spef -corner slow $build/${eco_from}_slow.spef
 read_spef -corner fast $build/${eco_from}_fast.spef
 write_slack_report $build/reports/${eco_to}_before.rpt \
-  "Routed timing before the ECO, mode func, extracted parasitics, 5% derates" \
+  "Routed timing before the ECO, mode $eco_mode, extracted parasitics, 5% derates" \
   [llength [$block getInsts]]
 
 # Cells and connections before the ECO
@@ -54,9 +65,15 @@ foreach net [$block getNets] {
 # repaired to +0.100 ns and read -0.291 ns after rerouting 419 nets, so a second round follows.
 remove_fillers
 global_route -start_incremental
-repair_design -cap_margin 15 -slew_margin 10
-repair_timing -setup -skip_last_gasp -sequence "sizeup,swap" -setup_margin 0.1
-repair_timing -hold -hold_margin $hold_margin
+# The shift round repairs hold only, at the hold stage's margin: the func round's sizing on the
+# crossings took shift hold at fast to -0.029 ns (run 10, u_regport.xfer_addr to u_sys_regs).
+if {$eco_mode eq "func"} {
+  repair_design -cap_margin 15 -slew_margin 10
+  repair_timing -setup -skip_last_gasp -sequence "sizeup,swap" -setup_margin 0.1
+  repair_timing -hold -hold_margin $hold_margin
+} else {
+  repair_timing -hold -hold_margin [expr {2 * $hold_margin}]
+}
 
 # Only new and resized cells move in legalization
 set moved {}
@@ -155,5 +172,5 @@ write_corner_spefs $build/$eco_to
 read_spef -corner slow $build/${eco_to}_slow.spef
 read_spef -corner fast $build/${eco_to}_fast.spef
 write_slack_report $build/reports/${eco_to}_after.rpt \
-  "Routed timing after the ECO, mode func, extracted parasitics, 5% derates" \
+  "Routed timing after the ECO, mode $eco_mode, extracted parasitics, 5% derates" \
   [llength [$block getInsts]]
