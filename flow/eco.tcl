@@ -15,8 +15,9 @@ set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $constraints_dir/hpd_common.sdc
-# A round repairs in func mode, or hold only in shift mode with func's crossing bounds kept
-set eco_mode func
+# A round repairs in func mode, or hold only in shift mode with func's crossing bounds kept.
+# The round that writes the final database is the shift round unless ECO_MODE says otherwise.
+set eco_mode [expr {$eco_to eq "final" ? "shift" : "func"}]
 if {[info exists ::env(ECO_MODE)]} {
   set eco_mode $::env(ECO_MODE)
 }
