@@ -239,7 +239,7 @@ fixed at its cause; the covering run or test is named.
    * - L6
      - (a) The plan's double-width trunk is not used; (b) the dump-read branch is over the plan's 2.4 ns trigger.
      - minor
-     - (a) Still open: with the rule, the ECO's detailed routing left the clk_adc port net unconnected (side run on run 08's tree); a variant without the rule on pin nets was tried on run 09's tree. (b) Trigger dropped with figures (reviews T1 to T5).
+     - (a) Still open: with the rule, the ECO's detailed routing left the clk_adc port net unconnected (side run on run 08's tree), and with the rule kept off the nets at block pins the second ECO routing stopped on DRT-0206 (side run on run 09's tree). (b) Trigger dropped with figures (reviews T1 to T5).
      - Own clock report of run 09; signoff/pending row clock_trunk
    * - L7
      - About 10,500 cells come from the flow, unexplained.
