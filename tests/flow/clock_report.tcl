@@ -221,3 +221,8 @@ foreach sram $srams {
   }
   puts "SRAM $label: slack ns [join $slacks {, }]"
 }
+
+puts "$passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
