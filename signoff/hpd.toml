@@ -223,3 +223,20 @@ sources.VSS = [
   ["TopMetal1", 1710.42, 190.0], ["TopMetal1", 1710.42, 590.0], ["TopMetal1", 1710.42, 990.0],
   ["TopMetal1", 1786.02, 190.0], ["TopMetal1", 1786.02, 590.0], ["TopMetal1", 1786.02, 990.0]
 ]
+
+# Hand-off views, committed at the release and rebuilt by make handoff ahead of sign-off
+[[rebuilt]]
+committed = "handoff/hpd.lef"
+built = "build/handoff/hpd.lef"
+
+[[rebuilt]]
+committed = "handoff/hpd_*.lib"
+built = "build/handoff/hpd_*.lib"
+
+[[rebuilt]]
+committed = "handoff/hpd_*.sdc"
+built = "build/handoff/hpd_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/hpd_pin_order.txt"
+built = "build/handoff/hpd_pin_order.txt"
