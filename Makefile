@@ -70,6 +70,9 @@ $(STAMPS)/eco: $(FLOW_BUILD)/eco1.odb FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< $(FLOW_BUILD)/eco1_slow.spef $(FLOW_BUILD)/eco1_fast.spef flow/eco.tcl flow/corners.tcl \
 	  flow/slack_report.tcl flow/settings.tcl flow/crossing_bounds.tcl constraints/hpd_common.sdc constraints/hpd_shift.sdc \
 	  $(KIT_VIEWS) $(FAST_VIEWS)
+$(STAMPS)/eco3: $(FLOW_BUILD)/eco2.odb FORCE
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< $(FLOW_BUILD)/eco2_slow.spef $(FLOW_BUILD)/eco2_fast.spef flow/eco.tcl flow/corners.tcl \
+	  flow/slack_report.tcl flow/settings.tcl constraints/hpd_common.sdc constraints/hpd_func.sdc $(KIT_VIEWS) $(FAST_VIEWS)
 $(STAMPS)/timing: $(FLOW_BUILD)/place.odb FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/report_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 
@@ -94,17 +97,22 @@ grt: $(FLOW_BUILD)/grt.odb
 hold: $(FLOW_BUILD)/hold.odb
 route: $(FLOW_BUILD)/route.odb
 
-# ECO stage on the routed database in two rounds: sizing and hold in func mode, then hold in shift mode
-# with func's crossing bounds, which writes the final database, DEF and netlist
+# ECO stage on the routed database in three rounds: sizing and hold in func mode, hold in shift mode
+# with func's crossing bounds, and func again, which writes the final database, DEF and netlist.
+# The last round is there because the shift round's rerouting took a clk_sys path to -0.207 ns
+# (run 11, u_ma_sec1.phase to u_dump_reader.out_lane).
 .PHONY: eco gds
 eco: $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/eco1.odb: $(STAMPS)/eco1
 	mkdir -p $(FLOW_BUILD)/reports
 	ECO_FROM=route ECO_TO=eco1 /usr/bin/time -f "eco1 %e s" -o $(FLOW_BUILD)/reports/eco1.time \
 	  $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco1.log 2>&1
-$(FLOW_BUILD)/final.odb: $(STAMPS)/eco
-	ECO_MODE=shift ECO_FROM=eco1 ECO_TO=final /usr/bin/time -f "eco %e s" -o $(FLOW_BUILD)/reports/eco.time \
+$(FLOW_BUILD)/eco2.odb: $(STAMPS)/eco
+	ECO_MODE=shift ECO_FROM=eco1 ECO_TO=eco2 /usr/bin/time -f "eco %e s" -o $(FLOW_BUILD)/reports/eco.time \
 	  $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1
+$(FLOW_BUILD)/final.odb: $(STAMPS)/eco3
+	ECO_MODE=func ECO_FROM=eco2 ECO_TO=final /usr/bin/time -f "eco3 %e s" -o $(FLOW_BUILD)/reports/eco3.time \
+	  $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco3.log 2>&1
 
 # GDS from the final DEF
 gds: $(FLOW_BUILD)/final.gds

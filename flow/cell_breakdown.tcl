@@ -2,7 +2,7 @@
 # Environment: FLOW_BUILD, BREAKDOWN_REPORT
 
 set build $::env(FLOW_BUILD)
-set stages {floorplan scan place cts grt hold route eco1 final}
+set stages {floorplan scan place cts grt hold route eco1 eco2 final}
 if {[info exists ::env(BREAKDOWN_STAGES)]} {
   set stages $::env(BREAKDOWN_STAGES)
 }
