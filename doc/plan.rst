@@ -431,7 +431,13 @@ routed length is close to the Steiner length. The resistance is half as large
 again because of layer use and vias: the stock value assumes more of the
 upper, wider layers than this block's short nets get. One factor per net
 class misjudges long upper-layer nets against short local ones, so global
-routing, which knows the layers, stays the stage that judges timing. Global
+routing, which knows the layers, stays the stage that judges timing.
+
+The ECO stage repairs at extracted parasitics in two rounds. The first sizes
+and repairs hold in func mode. The second repairs hold in shift mode, where
+every flop runs on clk_scan and the paths between domains are timed for hold,
+with func mode's 7 ns bounds set on those same paths so that its delay cells
+leave the func budget alone. Global
 routing keeps the per-layer values of the platform, since its estimate was
 within 0.02 ns of the extraction on run 07.
 
@@ -471,14 +477,24 @@ branch insertion, the skew between its clock pin and its capture flops
 (0.3 ns at most) and the worst slack of its read paths and of the paths into
 its inputs, and the domain insertion is held to 2.7 ns in the same report.
 
+The flow places each controller's cells at its clock pin after global
+placement, and takes out the delay buffers that the tree builder's latency
+balancer puts ahead of the controllers' own flops, since those flops only
+steer the controller's gate ahead of the tree. With the controller by the
+south test pins instead (run 09), clk_sys insertion was 3.303 ns, and with the
+delay chain (run 10) the latest clk_sys sink was the controller's own flop at
+2.778 ns; the release run reads 2.638 ns at slow.
+
 The kit's fanout limit of 8 binds clock buffers too, so leaf clusters hold at
 most 7 flops (leaving room for an SRAM clock pin) within 60 um, and any
 clock net that the tree builder leaves with more than 8 loads is split over
 buf_16 cells after the tree (the clk_reg root drove 32). The plan called for
-a double-width trunk. Detailed routing honours that rule, but the ECO
-stage's second routing pass left 187 to 206 of the trunk nets open (runs 04
-and 05), so the trunks are routed at the default width until that is
-solved.
+a double-width, double-spacing trunk. Detailed routing honours that rule,
+but every ECO routing pass that followed left trunk nets unconnected: 187
+and 206 nets in runs 04 and 05, the clk_adc port net on run 08's tree, and a
+connectivity error (DRT-0206) with the rule kept off the nets at the block's
+pins on run 09's tree. So the trunks are routed at the default width, which
+meets the insertion and skew limits, and the rule stays an open item.
 
 Scan
 ----

@@ -102,10 +102,28 @@ ideal. Hold before the clock tree is not meaningful and is not listed.
      - 0 at global routing
      - 0 router markers, 0 KLayout markers, LVS clean; 0 antenna nets
      - 49,531 placed cells, 816,215 um2; clk_sys insertion 3.303 ns (own clock report)
+   * - 10
+     - 4efb8b7
+     - GDS from a clean checkout; ``make signoff --release``
+     - +0.105 / 0 (extracted; -0.044 at global route)
+     - +0.487
+     - -0.029 shift, fast (sign-off)
+     - 0 at global routing
+     - 0 router markers, 0 KLayout markers, LVS clean; 0 antenna nets
+     - clk_sys insertion 2.778 ns at the controller's own flop
+   * - 11
+     - a73fe81, c986579 and 94ffa55 (flow), cc20405 (RTL); release 1.0
+     - GDS from a clean checkout, three ECO rounds; ``make signoff --release``
+     - see ``11_release.rst``
+     - 
+     - 
+     - 0 at global routing
+     - 0 router markers before the ECO
+     - clk_sys insertion 2.638 ns before the third ECO round
 
 From run 04 on, timing is extracted with the kit's nominal rules unless a row
 says otherwise; sign-off's slow corner takes 1.12 times that capacitance.
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_trees.rst``,
 ``04_first_route.rst``, ``05_second_route.rst``, ``06_third_route.rst``, ``07_fourth_route.rst``,
-``08_fifth_route.rst``, ``09_sixth_route.rst``.
+``08_fifth_route.rst``, ``09_sixth_route.rst``, ``10_seventh_route.rst``, ``11_release.rst``.
