@@ -4,7 +4,7 @@ hpd,cell_area_um2,816215
 hpd,core_area_um2,2.08933e+06
 hpd,die_area_um2,2.22531e+06
 hpd,die_aspect,1.59992
-hpd,excepted_endpoints,25306
+hpd,excepted_endpoints,25314
 hpd,exceptions,48
 hpd,hold_slack_ns,0.062074
 hpd,max_delays_ns,7
@@ -12,5 +12,5 @@ hpd,period_ns,7
 hpd,power_mw,69.0975
 hpd,setup_slack_ns,0.113892
 hpd,synth_cells,49968
-hpd,timed_endpoints,51310
+hpd,timed_endpoints,51314
 hpd,wire_length_um,2.61653e+06
