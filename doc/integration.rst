@@ -3,7 +3,7 @@ Estevan-HPD integration notes
 
 Estevan-HPD goes into the timing distribution chip as one hard block,
 ``hpd``, on IHP SG13G2. It is flat and holds six kit SRAM macros and
-49,075 placed cells (run 07), built with H = 4 harmonics, so the ID register
+49,372 placed cells (run 11), built with H = 4 harmonics, so the ID register
 reads 0x48504404. The ADC bus and the test pins enter at the south edge, the
 estimate record, the register port and the domain resets of clk_sys and
 clk_reg sit at the north edge, and the 144-bit link bus enters at the west
@@ -11,9 +11,13 @@ edge and leaves at the east edge exactly two clk_sys cycles later. Supply
 comes in over TopMetal1 straps, and TopMetal2 above the block belongs to the
 chip.
 
-Every figure below comes from run 07, the last complete routed run (flow of
-commit 30b47d2, RTL of 555231a), and names it. Figures that change with the
-layout will be replaced by those of the release run.
+Every figure below names its run. The clock insertion table and the IR drop
+come from run 11, the release 1.0 layout; the README gives its other
+figures. The pin positions, supply straps and the power breakdown were read
+from run 07's database and sign-off. The outline, the pin order and the
+supply grid are fixed by the flow's settings, so the positions are the same
+in run 11 (the committed pin order table, handoff/hpd_pin_order.txt, is run
+11's), while the power figures are run 07's estimates (run 11: 67.8 mW).
 
 Outline
 -------
@@ -184,8 +188,8 @@ strap on all 24 VSS straps.
 The static IR drop is measured with the chip's supply modelled as TopMetal2
 straps 400 um apart, which cross every TopMetal1 strap at y = 190, 590 and
 990 um: sign-off's ir check feeds each net only at those 72 points
-(``[power]`` sources in the sign-off configuration). Run 09 gave 0.187%
-(2.24 mV) at 69.1 mW against the 3% limit. The figure holds if the chip's
+(``[power]`` sources in the sign-off configuration). Run 11 gave 0.186%
+(2.23 mV) at 67.8 mW against the 3% limit. The figure holds if the chip's
 TopMetal2 straps cross the block at that pitch or closer, each with a via
 array on every block strap of its net. With whole straps held at the supply,
 run 07 gave 0.18%. The 3% limit per rail counts from the block's TopMetal1
@@ -370,7 +374,7 @@ the port budgets count from it (next section). For clock balancing the chip
 brings each edge to the block's pin earlier than to the neighbours' registers
 by that mean.
 
-.. list-table:: Clock insertion from the block pin (ns), run 07
+.. list-table:: Clock insertion from the block pin (ns), run 11
    :header-rows: 1
 
    * - Clock and tree
@@ -383,76 +387,76 @@ by that mean.
    * - clk_sys
      - func, capture
      - slow
-     - 2.216
-     - 2.589
-     - 0.373
-     - 2.240
+     - 2.306
+     - 2.638
+     - 0.332
+     - 2.305
    * - clk_sys
      - func, capture
      - fast
-     - 0.935
-     - 1.081
-     - 0.146
-     - 0.959
+     - 0.955
+     - 1.114
+     - 0.160
+     - 0.979
    * - clk_adc
      - func, capture
      - slow
-     - 1.959
-     - 2.188
-     - 0.229
-     - 2.002
+     - 2.148
+     - 2.269
+     - 0.121
+     - 2.087
    * - clk_adc
      - func, capture
      - fast
-     - 0.801
-     - 0.952 (controller flop; latest tree sink 0.905)
-     - 0.104
-     - 0.844
+     - 0.858
+     - 0.936
+     - 0.078
+     - 0.877
    * - clk_reg
      - func
      - slow
-     - 0.958
-     - 0.971
-     - 0.013
-     - 0.916
+     - 0.854
+     - 0.868
+     - 0.014
+     - 0.812
    * - clk_reg
      - func
      - fast
-     - 0.368
-     - 0.380
-     - 0.012
-     - 0.366
+     - 0.343
+     - 0.354
+     - 0.011
+     - 0.337
    * - clk_scan on the clk_reg tree
      - capture
      - slow
-     - 1.492
-     - 1.505
-     - 0.013
-     - 1.424
+     - 1.325
+     - 1.340
+     - 0.014
+     - 1.261
    * - clk_scan on the clk_reg tree
      - capture
      - fast
-     - 0.582
-     - 0.593
-     - 0.012
-     - 0.582
+     - 0.525
+     - 0.536
+     - 0.011
+     - 0.519
    * - clk_scan on every tree
      - shift
      - slow
      - not measured
      - not measured
      - not measured
-     - 2.216
+     - 2.279
    * - clk_scan on every tree
      - shift
      - fast
      - not measured
      - not measured
      - not measured
-     - 0.932
+     - 0.955
 
 Slow is 1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C with
-minimum RC. The skew is taken over 3,541 clk_sys, 1,744 clk_adc and 118
+minimum RC. The skew is taken over 3,665 clk_sys, 1,744 clk_adc and 118
 clk_reg sinks, against the specification's 0.6 ns, and the insertion against
 its 2.7 ns.
 

@@ -114,12 +114,12 @@ ideal. Hold before the clock tree is not meaningful and is not listed.
    * - 11
      - a73fe81, c986579 and 94ffa55 (flow), cc20405 (RTL); release 1.0
      - GDS from a clean checkout, three ECO rounds; ``make signoff --release``
-     - see ``11_release.rst``
-     - 
-     - 
+     - +0.060 / 0 (extracted, after three ECO rounds; -0.044 at global route)
+     - +0.435
+     - +0.066 worst; shift fast +0.072
      - 0 at global routing
-     - 0 router markers before the ECO
-     - clk_sys insertion 2.638 ns before the third ECO round
+     - 0 router and 0 KLayout markers, LVS clean, 0 antenna nets; SIGNOFF PASS
+     - 49,372 placed cells; clk_sys insertion 2.638 ns
 
 From run 04 on, timing is extracted with the kit's nominal rules unless a row
 says otherwise; sign-off's slow corner takes 1.12 times that capacitance.

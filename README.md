@@ -11,58 +11,95 @@ A 144-bit link bus passes through on clk_sys with a latency of exactly two
 cycles, and firmware reaches the block through a request/acknowledge register
 port on clk_reg.
 
-![Routed layout, run 07](runs/route.png)
+![Placement by unit, run 11](runs/place.png)
 
-**Status: not signed off.** The block goes from RTL to GDS with `make`, and
-`make signoff` runs the sign-off command and the project's own checks. Its
-first complete run (run 07, flow and scripts of commit 30b47d2, RTL of
-555231a) gave SIGNOFF FAIL: 19 checks passed, 7 failed only because their
-pending rows were out of date, and three are open: antenna (one net at a
-ratio of 215 against 200), slack (clk_sys setup -0.270 ns at the slow
-corner) and electrical (slew and load at history SRAM pins). A second full
-`signoff run signoff/hpd.toml` on the same database, with the pending list
-brought up to date, gave SIGNOFF OPEN: 27 checks passed and those three are
-open. `signoff/pending` lists them with their figures. The figures below come from run 07 unless a
-row says otherwise; `runs/README.rst` gives every run and its commit.
-
-**RTL freeze: commit 555231a.** After it, an RTL change needs a reason from a
-report, a review or a failing test, written in its commit message and in the
-run record.
+**Release 1.0 at commit f9d07cf: SIGNOFF PASS.** `signoff run signoff/hpd.toml
+--release` on a clean checkout of f9d07cf gave SIGNOFF PASS (31 passed), and
+`SIGNOFF_ARGS=--release make signoff` on 3afc051, which differs only in two
+recorded counts of runs/signoff.csv, passed every own check (runs/11_release.rst).
+Both ran on run 11's build folder, built from a clean checkout, whose every
+stage stamp matched those commits' inputs. Every figure below comes from run
+11.
+`runs/README.rst` lists every run and its commit. The RTL was frozen at
+555231a; the one change after it (the CORDIC at 16 pipeline cycles, cc20405)
+has its reason in its commit message, in runs/08_fifth_route.rst and in the
+design review.
 
 ## Targets
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; antenna, slack, electrical open; 7 stale pending rows | run 07, `make signoff` |
-| Sign-off verdict, current pending list | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; antenna, slack, electrical open | run 07, second full run |
-| Record interval | 640 ns (639,000 to 641,000 ps) | 639,975 ps | run 07, bench `test=workload` |
-| Placed cells | about 33,000 | 49,075 at H = 4 (the lowest H accepted); 38,525 logic cells synthesized | run 07 |
-| Outline | 1.6:1, 53% starting utilization | die 1,886.88 x 1,179.36 um, core 1,830.24 x 1,141.56 um; 63.3% of the core at the end | run 07 |
-| Setup, slow (1.08 V, 125 C, max RC) | no violation | func and capture -0.270 ns (22 endpoints, -3.114 ns in all); shift +3.130 ns | run 07 |
-| Setup, typical and fast | no violation | +1.719 ns typical, +2.304 ns fast (func and capture); shift +4.189 and +4.823 ns | run 07 |
-| Hold, every mode and corner | no violation | +0.032 ns worst (shift, fast); func +0.067 ns fast | run 07 |
-| Insertion delay, pin to sinks, controller included | 2.7 ns or less | 2.589 ns worst (clk_sys, slow, func and capture), extracted | run 07, `make clock-report-routed` |
-| Skew per domain | 0.6 ns or less | 0.373 ns clk_sys, 0.229 ns clk_adc, 0.013 ns clk_reg (slow) | run 07, `make clock-report-routed` |
-| Dump-read clock branch (design review R9) | plan's trigger 2.4 ns | 2.527 ns (u_dump_i), 2.462 ns (u_dump_q) at slow; listed in pending | run 07 |
-| Static IR drop | 3% or less per rail | 0.18% (2.16 mV) at 67.5 mW | run 07, sign-off ir |
-| DRC, LVS, routing | no violation | 0 KLayout markers, LVS clean, 0 router markers and no opens | run 07 |
-| Antennas | no violation | 1 net at 215.33 against 200 | run 07 |
-| Equivalence, RTL match, crossings, structure | pass | pass | run 07 |
-| Gate-level bench on both netlists | pass | pass (24 of 25 items; the 25th was the stale pending row) | run 07 |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% lines, 99.2% branches; 26 of 30 and 17 of 20 caught | run 07 |
-| Scan shift through every chain | every chain shifts its length exactly | 25 of 25 on the routed netlist (706, 707, 706, 707, 707, 870, 870, 116 flops) | run 07, `make sim-scan` |
-| Control outputs after reset | none unknown | none unknown on the RTL, the synthesized and the routed netlist | run 07, `make sim-reset`, `tests/sim/reset_four_state.sh --netlist` |
-| OCC pulses | exactly two full-width pulses per trigger, no runt, no edge while scan_en settles | met on the synthesized netlist, 64 trigger offsets per domain | run 07, `make sim-occ` |
-| Floorplan and scan settings | macros, pins, keep-outs, layers, 8 chains by domain | met on the placed database in CI; on the routed database the check failed in run 07 on delay cells in scan links, and passes since 30b47d2 | CI, run 07 |
+| Target | Specification | Run 11 |
+| --- | --- | --- |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, `--release`, 31 checks passed |
+| Record interval | 640 ns (639,000 to 641,000 ps) | 639,975 ps (bench `test=workload`) |
+| Setup, slow (1.08 V, 125 C), func / capture / shift | no violation | +0.060 / +0.060 / +2.433 ns |
+| Setup, typical and fast (func) | no violation | +2.344 and +2.668 ns |
+| Hold, every mode and corner | no violation | +0.066 ns worst; shift fast +0.072 ns |
+| Insertion delay, pin to sinks, controller included (func and capture) | 2.7 ns or less | clk_sys 2.638 ns slow (1.114 fast), clk_adc 2.269, clk_reg 0.868 (clk_scan in capture 1.340), own clock report |
+| Skew per domain | 0.6 ns or less | clk_sys 0.332, clk_adc 0.121, clk_reg 0.014 ns at slow |
+| Static IR drop | 3% or less per rail | 0.19% (2.23 mV) at 67.8 mW, fed at 72 TopMetal2 crossing points a net |
+| DRC, LVS, routing, antennas | no violation | 0 DRC markers, LVS clean, 0 router markers, no antenna net |
+| Outline (locked goals) | die 2,214,000 to 2,237,000 um2, aspect 1.59 to 1.61 | 1,886.88 x 1,179.36 um, 2,225,311 um2, aspect 1.5999; utilization 63.8% at the end |
+| Size | about 33,000 placed cells | 49,372 placed (38,527 synthesized logic cells) at H = 4; doc/plan.rst breaks down the cells the flow adds |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% lines, 99.2% branches; 93% of all and 95% of control mutants caught |
+| Scan shift through every chain | every chain shifts its length | PASS, 25 of 25 shifts (8 chains) |
+| Control outputs after reset (RTL, synthesized, final and hand-off netlists) | none unknown | PASS on all four |
+| OCC pulses, synthesized netlist and routed netlist with SDF at slow and fast | two full-width pulses per trigger, no runt, no edge while scan_en settles | PASS on the synthesized netlist, both bad inputs rejected; PASS on the routed netlist, 1,553 of 1,553 checks at slow and at fast |
+| Clock report (insertion, skew, SRAM branches) | all pass | PASS, 48 passed, 0 failed |
+| Floorplan and scan settings on the final database | macros, pins, keep-outs, layers, 8 chains | PASS, check_floorplan: 0 failures |
+| Hand-off views and their checks | all pass | PASS, 11 passed, 0 failed |
 
-Run times of run 07 at 8 threads: synthesis 44 s, floorplan, scan and grid
-9 s, placement 217 s, clock trees 75 s, global routing 316 s, shift hold,
-antennas and fill 77 s, detailed routing 866 s, two ECO rounds 395 s and
-337 s, GDS 6 s; sign-off 20.5 minutes, own checks 7 minutes.
+## Hand-off views
 
-Not done: the plan's double-width clock trunk (the ECO's second routing left
-the trunk nets open, runs 04 and 05), and the dump SRAMs were not moved
-inward for R9.
+`make handoff` builds them from the final database into `build/handoff/`,
+and `make signoff` builds them first. The LEF, both Liberty models, the three
+SDC files and the pin order are also committed under `handoff/`, and sign-off
+holds them equal to the ones just built.
+
+| View | File |
+| --- | --- |
+| Layout | `hpd.gds` |
+| Abstract: die, pins, TopMetal1 supply pins, obstructions on Metal1 to Metal5 and TopMetal1, TopMetal2 free | `hpd.lef` |
+| Port timing models, function mode, 1.08 V 125 C and 1.32 V -40 C | `hpd_slow_1p08V_125C.lib`, `hpd_fast_1p32V_m40C.lib` |
+| Netlists: for simulation and timing, and with supply connections for LVS | `hpd.v`, `hpd_lvs.v` |
+| Parasitics at slow and fast | `hpd_slow_1p08V_125C.spef`, `hpd_fast_1p32V_m40C.spef` |
+| Constraints of each mode, standing alone | `hpd_func.sdc`, `hpd_shift.sdc`, `hpd_capture.sdc` |
+| Pin order, from the layout | `hpd_pin_order.txt` |
+
+Each view is checked by `tests/handoff/check_views.sh`: the LEF read back
+against the DEF, each model around the block against the flat layout (within
+10 ps), each SDC's slack per group against `constraints/`. The models leave
+out shift and capture (those are in the SDC) and have no earliest
+clock-to-output arc; doc/integration.rst gives the chip owner the outline,
+pins, supply, clocks, budgets, resets, test modes, power and what is open.
+
+## Closed and open
+
+Closed in this release: setup and hold in func, shift and capture at slow,
+typical and fast with extracted parasitics and 5% OCV; electrical limits at
+every SRAM pin; antennas; clock insertion and skew; the crossings; every own
+check listed above.
+
+Open:
+- The plan's double-width, double-spacing clock trunk is not used. Four
+  attempts left trunk nets unconnected in the ECO's detailed routing (runs 04
+  and 05, and side runs on the trees of runs 08 and 09); the trees meet the
+  insertion and skew limits at the default width. Listed in `signoff/pending`
+  as the own row `clock_trunk`.
+- A departure of the RTL from the interface specification's reset rule,
+  found while writing tests for the mutants and not fixed: after a second
+  rst_adc_n during an unanswered dump FIFO restart with clk_sys stopped, the
+  records after the restart carry lost but none is marked filling or
+  acquire (doc/verification.rst).
+- Three mutants survive, with the reasons in doc/verification.rst; one of
+  them (the write-back correction) is equivalent at every port.
+- The shift-mode hold stage still spends the crossings' func budget (run 09
+  and 10 records); the ECO's shift round keeps the func bounds and a last func
+  round restores clk_sys setup, so it is closed by the ECO, not at its cause.
+- Power, IR drop and the supply-pin currents rest on the kit's typical-only
+  SRAM power view and are estimates. The GDS holds no metal fill, and the
+  density of TopMetal1 is for the chip to settle (doc/integration.rst).
+- The hand-off netlist with supply connections was not run through LVS on
+  its own; sign-off's LVS is of the final layout.
 
 ## Layout of the repository
 
@@ -71,15 +108,14 @@ inward for R9.
 | `rtl/` | SystemVerilog RTL, one module per file; `hpd_pkg.sv` sets `HARMONICS` |
 | `tb/` | self-checking top-level testbench (12 runs) |
 | `model/` | bit-exact reference model, its unit tests and the case generator |
-| `tests/cases/` | case files written by `model/gen_cases.py`, and bad inputs for the project's own checks |
 | `constraints/` | SDC by mode (func, shift, capture) |
-| `flow/` | synthesis settings and the project's own Tcl stages, synthesis to the ECO |
-| `tests/flow/` | flow checks (constraints, floorplan and scan targets, clock report) |
-| `tests/sim/` | four-state reset, clock-controller and scan shift simulations |
-| `scripts/` | sine table generator, GDS stream, layout picture, `make signoff` driver |
+| `flow/` | synthesis settings and the Tcl stages, synthesis to the ECO; `flow/handoff/` writes the views |
+| `tests/` | flow, simulation and view checks, and in `tests/cases/` their inputs and bad inputs |
+| `scripts/` | `make signoff` driver, GDS stream, pictures, wire RC calibration, endpoint tables |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | interface specification, plan, design review, model |
-| `runs/` | run table, records of the runs that decided something, layout picture |
+| `handoff/` | the committed hand-off views |
+| `doc/` | interface specification, plan, design review, verification, model, integration notes |
+| `runs/` | run table, run records, pictures, `signoff.csv` |
 
 ## Tools
 
@@ -98,19 +134,17 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's unit tests and the case check, `signoff run signoff/hpd.toml
 --only lock,design,bench,coverage,mutants`, the four-state reset and
 clock-controller simulations, the flow through placement with its checks,
-and `signoff run --early` on the placed database.
+and `signoff run --early` on the placed database (about 13 minutes).
 
-`make` builds the block through placement; `make gds` builds it to
-`build/flow/final.gds` through the stages synth, floorplan, scan, pdn, place,
-cts, grt, hold, route and two ECO rounds, each a Tcl script in `flow/` that
-saves its database. Stages rerun when the content of their inputs changes.
-`make signoff` builds everything that is missing and then runs
-`scripts/signoff.sh`: the sign-off command on the final database and GDS,
-the scan shift simulation, the reset simulations on all three netlists, the
-clock-controller simulation, the clock report on the routed trees and the
-floorplan check on the final database, one summary line each in
-`build/signoff/summary.txt`. From a clean checkout it takes a little over an
-hour at 8 threads (run 07's stages and sign-off add up to about 70 minutes).
+`make gds` builds the block to `build/flow/final.gds` through the stages
+synth, floorplan, scan, pdn, place, cts, grt, hold, route and two ECO rounds,
+each a Tcl script in `flow/` that saves its database. Stages rerun when the
+content of their inputs changes, and runs repeat exactly at the pinned 8
+threads. `SIGNOFF_ARGS=--release make signoff` then runs `scripts/signoff.sh`:
+the hand-off views and their checks, the sign-off command, the scan shift
+simulation, the four-state reset simulation on the RTL and three netlists,
+both clock-controller simulations, the clock report, the floorplan check,
+the cell breakdown and the pictures, one summary line each in
+`build/signoff/summary.txt`. The stages of run 11 took about 70 minutes at 8 threads with other runs beside them, the release sign-off 11 minutes and the own checks 13 minutes.
 
-The block is flat, so there is no flat timing across a hierarchy to judge:
-sign-off timing is already flat.
+The block is flat, so sign-off timing is already flat across it.
