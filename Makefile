@@ -140,18 +140,84 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 # ------------------------------------------------------------------------------
+# Release 1.1: functional ECO on release 1.0's routed database
+# ------------------------------------------------------------------------------
+# rtl/ and the flow above stay those of release 1.0, so the targets above rebuild its layout.
+# The RTL and testbench changes of release 1.1 are patches in eco/, applied to a copy in
+# build/eco/src. Paths in these stamps count from the project root, so they stay stable.
+ECO_BUILD := build/eco
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_SOURCES := $(RTL) tb/hpd_tb.sv
+
+.PHONY: base eco-src eco-synth func-eco eco-gds
+base: gds
+
+$(ECO_STAMPS)/src: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
+	@$(STAMP) $@ $(ECO_SOURCES) $(ECO_PATCHES)
+eco-src: $(ECO_BUILD)/src/done
+$(ECO_BUILD)/src/done: $(ECO_STAMPS)/src
+	rm -rf $(ECO_BUILD)/src
+	mkdir -p $(ECO_BUILD)/src
+	cp -r rtl tb $(ECO_BUILD)/src/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_BUILD)/src -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	cp $< $@
+
+# Synthesis of the patched RTL with release 1.0's settings, for the patch list and sign-off's equivalence
+$(ECO_STAMPS)/synth: $(ECO_BUILD)/src/done flow/config.mk constraints/hpd_common.sdc FORCE
+	@$(STAMP) $@ --text "$(YOSYS_VERSION)" $(ECO_BUILD)/src/done flow/config.mk constraints/hpd_common.sdc $(KIT_VIEWS)
+eco-synth: $(ECO_BUILD)/synth.v
+$(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth
+	mkdir -p $(ECO_BUILD)/reports
+	TMPDIR=/tmp /usr/bin/time -f "synth %e s" -o $(ECO_BUILD)/reports/synth.time \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ECO_BUILD)/orfs NUM_CORES=$(NUM_CORES) \
+	  VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_BUILD)/src/rtl/*.sv | sort | tr '\n' ' ')" \
+	  do-yosys-canonicalize do-yosys > $(ECO_BUILD)/synth.log 2>&1
+	cp $(ECO_BUILD)/orfs/reports/ihp-sg13g2/hpd/base/synth_stat.txt $(ECO_BUILD)/reports/synth_stat.txt
+	cp $(ECO_BUILD)/orfs/results/ihp-sg13g2/hpd/base/1_2_yosys.v $@
+
+# The patch on release 1.0's final database, and the GDS of the result
+$(ECO_STAMPS)/func_eco: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef FORCE
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" build/flow/final.odb build/flow/final_slow.spef build/flow/final_fast.spef \
+	  eco/patch.tcl flow/func_eco.tcl flow/corners.tcl flow/slack_report.tcl flow/settings.tcl scripts/def_net_changes.py \
+	  constraints/hpd_common.sdc constraints/hpd_func.sdc $(KIT_VIEWS) $(FAST_VIEWS)
+func-eco: $(ECO_BUILD)/final.odb
+$(ECO_BUILD)/final.odb: $(ECO_STAMPS)/func_eco
+	mkdir -p $(ECO_BUILD)/reports
+	ECO_BUILD=$(ECO_BUILD) ECO_PATCH=eco/patch.tcl /usr/bin/time -f "func_eco %e s" -o $(ECO_BUILD)/reports/func_eco.time \
+	  $(OPENROAD) flow/func_eco.tcl > $(ECO_BUILD)/func_eco.log 2>&1
+	python3 scripts/def_net_changes.py $(FLOW_BUILD)/final.def $(ECO_BUILD)/final.def $(ECO_BUILD)/reports/func_eco_routing.rpt
+
+# The patch's logic alone, for a bad patch list (ECO_PATCH) that the equivalence check must reject
+ECO_PATCH ?= eco/patch.tcl
+.PHONY: eco-logic
+eco-logic:
+	mkdir -p $(ECO_BUILD)/reports
+	ECO_LOGIC_ONLY=1 ECO_BUILD=$(ECO_BUILD) ECO_PATCH=$(ECO_PATCH) $(OPENROAD) flow/func_eco.tcl > $(ECO_BUILD)/func_eco_logic.log 2>&1
+
+$(ECO_STAMPS)/gds: $(ECO_BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/final.def scripts/flow/gds.sh $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+eco-gds: $(ECO_BUILD)/final.gds
+$(ECO_BUILD)/final.gds: $(ECO_STAMPS)/gds
+	FLOW_BUILD=$(CURDIR)/$(ECO_BUILD) /usr/bin/time -f "gds %e s" -o $(ECO_BUILD)/reports/gds.time \
+	  scripts/flow/gds.sh > $(ECO_BUILD)/gds_stream.log 2>&1
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 # GDS, LEF, Liberty at both corners, netlists, SPEF, SDC of each mode and the pin order
 # from the final database, then the checks of the views after their rejected bad inputs
+# of the release, which is release 1.1's database after the functional ECO (RELEASE_BUILD).
 HANDOFF_OUT := build/handoff
+RELEASE_BUILD := $(CURDIR)/$(ECO_BUILD)
 
 .PHONY: handoff handoff-views
 handoff: handoff-views
-	HANDOFF_FROM=$(FLOW_BUILD) HANDOFF_OUT=$(HANDOFF_OUT) tests/handoff/check_views.sh
+	HANDOFF_FROM=$(RELEASE_BUILD) HANDOFF_OUT=$(HANDOFF_OUT) tests/handoff/check_views.sh
 
-handoff-views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
-	HANDOFF_FROM=$(FLOW_BUILD) HANDOFF_OUT=$(HANDOFF_OUT) flow/handoff/views.sh
+handoff-views: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
+	HANDOFF_FROM=$(RELEASE_BUILD) HANDOFF_OUT=$(HANDOFF_OUT) flow/handoff/views.sh
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -166,26 +232,29 @@ ci-place:
 # Reference model's unit tests, the committed cases against a fresh model run,
 # and the sign-off's function checks on the RTL and the testbench
 .PHONY: ci-function
-ci-function:
+ci-function: $(ECO_BUILD)/src/done
 	mkdir -p build
 	python3 -m pytest -q model
 	python3 model/gen_cases.py --check tests/cases/workload tests/cases/acquire tests/cases/long32
 	! python3 model/gen_cases.py --check tests/cases/bad_record > build/model_bad_case.log 2>&1
-	signoff run signoff/hpd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/hpd_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 # Four-state reset simulation with the kit cell and SRAM models, and its rejected bad input
 .PHONY: sim-reset sim-reset-netlist
-sim-reset:
+# on release 1.1's RTL, and its synthesis
+sim-reset: export DESIGN_JSON = eco/design.json
+sim-reset: $(ECO_BUILD)/src/done
 	tests/sim/reset_four_state.sh
 	tests/sim/reset_four_state.sh --expect-fail tests/cases/reset_partial.args
 
-sim-reset-netlist: $(FLOW_BUILD)/synth.v
-	tests/sim/reset_four_state.sh --netlist $(FLOW_BUILD)/synth.v
+sim-reset-netlist: $(ECO_BUILD)/synth.v
+	tests/sim/reset_four_state.sh --netlist $(ECO_BUILD)/synth.v
 
 # Each clock controller's synthesized netlist in Icarus (design review R7, R8),
 # and its two bad inputs, each of which must fail on its own check
 .PHONY: sim-occ
-sim-occ: $(FLOW_BUILD)/synth.v
+sim-occ: export OCC_NETLIST = $(ECO_BUILD)/synth.v
+sim-occ: $(ECO_BUILD)/synth.v
 	mkdir -p build/sim_occ
 	tests/sim/occ_netlist.sh
 	! tests/sim/occ_netlist.sh tests/cases/occ_gate_test_enable.ys > build/sim_occ/occ_gate_test_enable.log 2>&1
@@ -196,7 +265,11 @@ sim-occ: $(FLOW_BUILD)/synth.v
 # Each clock controller on the routed netlist with SDF delays from the extracted parasitics
 # at the slow and fast corners, after a runt-making SDF that must fail. Not part of CI.
 .PHONY: sim-occ-final
-sim-occ-final: $(FLOW_BUILD)/final.odb
+sim-occ-final: export FINAL_NETLIST = $(RELEASE_BUILD)/final.v
+sim-occ-final: export FINAL_ODB = $(RELEASE_BUILD)/final.odb
+sim-occ-final: export FINAL_SPEF_SLOW = $(RELEASE_BUILD)/final_slow.spef
+sim-occ-final: export FINAL_SPEF_FAST = $(RELEASE_BUILD)/final_fast.spef
+sim-occ-final: $(ECO_BUILD)/final.odb
 	mkdir -p build/sim_occ_final
 	! tests/sim/occ_sdf.sh slow tests/cases/occ_sdf_gate_slow_rise.sdf > build/sim_occ_final/occ_sdf_gate_slow_rise.log 2>&1
 	grep -q '^FAIL .*capture clk_sys: clk_sys output has .* short high' build/sim_occ_final/occ_sdf_gate_slow_rise.log
@@ -229,30 +302,31 @@ endef
 .PHONY: clock-report clock-report-routed
 clock-report: $(FLOW_BUILD)/cts.odb
 	$(call clock_report,$<,,$(CLOCK_REPORT)/cts)
-clock-report-routed: $(FLOW_BUILD)/final.odb
-	$(call clock_report,$<,$(FLOW_BUILD)/final,$(CLOCK_REPORT)/final)
+clock-report-routed: $(ECO_BUILD)/final.odb
+	$(call clock_report,$<,$(RELEASE_BUILD)/final,$(CLOCK_REPORT)/final)
 
 # Cells of each stage by kind, for the run record
 .PHONY: cell-report
-cell-report: $(FLOW_BUILD)/final.odb
-	BREAKDOWN_REPORT=$(FLOW_BUILD)/reports/cell_breakdown.rpt $(OPENROAD) flow/cell_breakdown.tcl > $(FLOW_BUILD)/cell_breakdown.log 2>&1
+cell-report: $(FLOW_BUILD)/final.odb $(ECO_BUILD)/final.odb
+	BREAKDOWN_STAGES="floorplan scan place cts grt hold route eco1 eco2 final func_eco=$(RELEASE_BUILD)/final.odb" \
+	  BREAKDOWN_REPORT=$(FLOW_BUILD)/reports/cell_breakdown.rpt $(OPENROAD) flow/cell_breakdown.tcl > $(FLOW_BUILD)/cell_breakdown.log 2>&1
 	cat $(FLOW_BUILD)/reports/cell_breakdown.rpt
 
 # Placement by unit and the routed clock trees, as small pictures for the run records
 .PHONY: pictures
-pictures: $(FLOW_BUILD)/final.odb
+pictures: $(ECO_BUILD)/final.odb
 	mkdir -p build/pictures
-	openroad -python -no_splash -exit -threads 4 scripts/layout_pictures.py $(FLOW_BUILD)/final.odb build/pictures
+	openroad -python -no_splash -exit -threads 4 scripts/layout_pictures.py $(RELEASE_BUILD)/final.odb build/pictures
 
 # Scan shift through every chain of the routed netlist, after its rejected bad input
 .PHONY: sim-scan
-sim-scan: $(FLOW_BUILD)/final.odb
-	tests/sim/scan_shift.sh $(FLOW_BUILD)/final.v --expect-fail tests/cases/scan_chain_broken.ys
-	tests/sim/scan_shift.sh $(FLOW_BUILD)/final.v
+sim-scan: $(ECO_BUILD)/final.odb
+	tests/sim/scan_shift.sh $(RELEASE_BUILD)/final.v --expect-fail tests/cases/scan_chain_broken.ys
+	tests/sim/scan_shift.sh $(RELEASE_BUILD)/final.v
 
 # The whole block to GDS, the sign-off command and the project's own checks. Hours; not part of CI.
 .PHONY: signoff
-signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.odb
+signoff: $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.odb $(ECO_BUILD)/synth.v
 	scripts/signoff.sh
 
 # ------------------------------------------------------------------------------

@@ -266,3 +266,50 @@ fixed at its cause; the covering run or test is named.
      - minor
      - Placement by unit and routed clock trees (``make pictures``).
      - runs/place.png, runs/clock_tree.png
+
+Review of the release 1.1 dump reader change
+--------------------------------------------
+
+The change in release 1.1 adds the register ``refill_pending`` to the dump
+reader, so that the first slot read after a FIFO restart that a clk_adc
+reset started is marked restart on every lane (eco/rtl.patch). The review
+was given the interface specification, the plan and the change with the
+release 1.0 reader and writer. It worked each reset alone and both together
+at every step of the restart handshake and during slot reads with and
+without a stall on ``out_ready``, with clk_sys running and stopped, resets
+during the refill, reset lengths from 330 to 1,009 ns and full-FIFO runs.
+These cases ran in a standalone simulation of the two modules, which is not
+kept in the repository (4,032 two-reset runs, 2,520 at later offsets, 740
+reset lengths, 600 random runs of five resets, old and new reader side by
+side). Capture and shift were reasoned through only: ``refill_pending`` is
+a clk_sys scan flop with the domain's reset and reads only clk_sys flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The departure itself: rst_adc_n, then a second one 3 to 7 clk_sys cycles after it ends, with clk_sys stopped from its middle until three epochs after it. The release 1.0 reader lets 196 lane items go on from sums from before the resets.
+     - serious
+     - The change. The patched reader marks every lane of the first slot after the restart, in every run of the sweep.
+     - ``test=reset_adc`` (refill length and records after it)
+   * - E2
+     - A third rst_adc_n while that first slot is read: ``restart_needed`` rises mid-slot, so the mark stops and the last lanes of the slot go on from old sums for one epoch. The record is still filling, and the next restart refills every lane.
+     - minor
+     - Not fixed in release 1.1, to keep the patch small. Latching the mark once per slot at the slot's first read would close it.
+     - Open (no bench run reaches three resets in one refill)
+   * - E3
+     - After every rst_sys_n the reader also marks the first slot restart, because the reset synchronizer of rst_adc_n starts low. The sections restart every lane after rst_sys_n anyway, so no port shows it.
+     - none
+     - Comment in the reader corrected.
+     - ``test=reset_sys`` (records exact after rst_sys_n)
+   * - E4
+     - Older than the change: an rst_adc_n that lies wholly inside a clk_sys stop is never seen by the reader. The writer waits for a restart request that never comes, the reader reads 50 stale slots without restart or lost, and then no record comes until a clk_sys reset.
+     - serious
+     - Not fixed in release 1.1. The integration notes require clk_sys to run for at least four cycles while rst_adc_n is low, or rst_sys_n to be asserted with it.
+     - Open (no bench run stops clk_sys across a whole rst_adc_n)

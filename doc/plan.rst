@@ -509,3 +509,58 @@ ports stand in the RTL with outputs tied low. In the layout each
 ``scan_out`` leaves its chain through an AND with ``test_mode`` and a port
 buffer, so it stays low in function mode as the interface requires. The SRAMs' BIST inputs are tied
 inactive and their A_DLY and B_DLY inputs are tied to 1.
+
+Release 1.1 functional ECO
+--------------------------
+
+Release 1.1 corrects the dump reader's restart mark after a second rst_adc_n
+during a FIFO restart (doc/design_review.rst, E1) by a functional ECO on
+release 1.0's routed database. ``rtl/``, ``tb/`` and the flow stay those of
+release 1.0, so ``make base`` still builds its layout and the base stages'
+stamps do not change. The RTL and testbench changes are patches
+(``eco/rtl.patch``, ``eco/tb.patch``) that make applies to a copy in
+``build/eco/src``. We keep patches rather than second copies of the changed
+files because a patch states exactly what the ECO changes, applies only to
+the release 1.0 text it was made from, and needs no git history. The patched
+RTL is synthesized with release 1.0's settings into ``build/eco/synth.v``,
+which is the netlist that sign-off's bench, gate simulation and equivalence
+check of release 1.1 (``signoff/hpd_eco.toml``) read.
+
+The patch list (``eco/patch.tcl``) is written by hand from the RTL change, in
+the kit's cells, with each net named by the register that drives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Kind
+     - Function
+   * - ``eco_restart_quiet``
+     - nor2b
+     - no restart needed or requested (``restart_needed`` is stored inverted, since it resets high)
+   * - ``eco_refill_clear_n``
+     - nand2
+     - not (quiet and ``read_gray[0]``), the clear of the mark
+   * - ``eco_refill_hold_n``
+     - nand2
+     - not (``refill_pending`` and not clear)
+   * - ``eco_refill_next``
+     - nand2
+     - next ``refill_pending``: set while ``adc_running`` is low
+   * - ``u_dump_reader.refill_pending``
+     - sdfrbpq_1
+     - the new register, on a clk_sys leaf and the domain's synchronized reset
+   * - ``eco_restart_mark``
+     - a21o
+     - ``capture_i[21]`` or (``refill_pending`` and quiet), at the A1 input of the ``out_restart`` load mux
+
+``flow/func_eco.tcl`` applies the list to ``build/flow/final.odb``. The new
+register takes the clock leaf, scan enable and reset net of the nearest
+clk_sys flop whose nets have room for one more sink, and joins the scan chain
+just ahead of it. Each new cell goes into the fill cells nearest its placed
+neighbours (the a21o beside the mux it feeds), and only those fill cells come
+out. Only the nets whose pins changed lose their wires and are routed again,
+then fill goes back into the gaps. The stage stops if any cell outside the
+patch moved, changed size or was removed. ``make eco-logic`` writes the
+patched netlist without layout, which the equivalence check's bad-patch case
+uses (``tests/cases/eco_patch_swapped.tcl``).

@@ -8,6 +8,7 @@ if {[info exists ::env(BREAKDOWN_STAGES)]} {
 }
 set kinds {
   logic         "synthesized logic"
+  patch         "functional ECO cells"
   tie           "tie cells"
   port          "port buffers"
   scan          "scan port buffers and output gates"
@@ -38,22 +39,31 @@ proc kind_of {name master} {
     rebuffer* - clone* - split* - gate_clone* {return setup_repair}
     hold* {return hold}
     ANTENNA_* {return antenna}
+    eco_* - u_dump_reader.refill_pending* {return patch}
   }
   return logic
 }
 
 set report [open $::env(BREAKDOWN_REPORT) w]
-puts $report "Cells by kind in each stage's database ([join $stages {, }]), macros left out"
+set stage_names {}
+foreach entry $stages {
+  lappend stage_names [lindex [split $entry =] 0]
+}
+puts $report "Cells by kind in each stage's database ([join $stage_names {, }]), macros left out"
 puts $report ""
 set header [format "%-14s" kind]
-foreach stage $stages {
-  append header [format " %8s" $stage]
+foreach entry $stages {
+  append header [format " %8s" [lindex [split $entry =] 0]]
 }
 puts $report $header
 set counts [dict create]
 set hold_names [dict create]
-foreach stage $stages {
-  set path $build/$stage.odb
+# A stage may be given as NAME=DATABASE, for a database outside the build folder
+foreach entry $stages {
+  lassign [split $entry =] stage path
+  if {$path eq ""} {
+    set path $build/$stage.odb
+  }
   if {![file exists $path]} {
     error "cell_breakdown: missing $path"
   }
@@ -78,6 +88,7 @@ foreach stage $stages {
   dict set hold_names $stage $names
   odb::dbDatabase_destroy $db
 }
+set stages $stage_names
 foreach {kind text} $kinds {
   set line [format "%-14s" $kind]
   foreach stage $stages {

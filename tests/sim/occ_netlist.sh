@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-netlist=build/flow/synth.v
+netlist=${OCC_NETLIST:-build/flow/synth.v}
 case_file=${1:-}
 run_name=current
 if [ -n "$case_file" ]; then

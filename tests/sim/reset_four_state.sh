@@ -65,7 +65,10 @@ sources=(
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 )
-macros=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))') || stop "design.json unreadable"
+# The RTL's file list, release 1.0's unless DESIGN_JSON names release 1.1's
+design_json=${DESIGN_JSON:-design.json}
+macros=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "$design_json") \
+  || stop "$design_json unreadable"
 for macro in $macros; do
   sources+=($kit/sg13g2_sram/verilog/$macro.v)
 done
@@ -74,7 +77,8 @@ done
 # Icarus 13 rejects packed-array parameters, so the SECDED position tables are compiled as
 # constant nets from run-time copies. The values and their use are unchanged.
 if [ -z "$netlist" ]; then
-  rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || stop "design.json unreadable"
+  rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
+    || stop "$design_json unreadable"
   for file in $rtl_files; do
     sed 's/^\( *\)localparam logic \[39:0\]\[5:0\] DATA_POSITION = /\1wire logic [39:0][5:0] DATA_POSITION = /' \
       "$file" > $build/rtl/$(basename "$file") || stop "cannot copy $file"

@@ -1,0 +1,63 @@
+# Release 1.1: release 1.0's routed database with the functional ECO of eco/patch.tcl, from the RTL
+# and testbench with eco/rtl.patch and eco/tb.patch applied in build/eco/src
+include = ["signoff/hpd.limits.toml", "signoff/hpd.common.toml"]
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/synth.v"
+odb = "build/eco/final.odb"
+gds = "build/eco/final.gds"
+
+# Against release 1.0's final database, only the patch's cells are new, and no other cell moved
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_dump_reader.refill_pending*", "wire17716", "wire17717"]
+reason = "the register refill_pending joins a clk_sys leaf, and the two wire buffers from capture_i[21] to the out_restart mux lost their only load to the patch's a21o and were removed"
+
+# Targets of the functional ECO: the patch's six cells and at most one antenna diode, the two
+# buffers that the patch leaves without load, no other cell moved or sized anew, and at most 20 nets
+# routed again
+[[goal]]
+figure = "cells_added"
+max = 7
+
+[[goal]]
+figure = "cells_removed"
+max = 2
+
+[[goal]]
+figure = "nets_rerouted"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The equivalence check rejects a patch with one input swapped (read_gray[1] for read_gray[0])
+[[fault]]
+name = "eco_patch_swapped_input"
+build = "make eco-logic ECO_PATCH=tests/cases/eco_patch_swapped.tcl"
+fails = "equiv"
+needs = ["build/flow/final.odb", "build/eco/synth.v"]
+
+# Hand-off views, committed at the release and rebuilt by make handoff ahead of sign-off
+[[rebuilt]]
+committed = "handoff/hpd.lef"
+built = "build/handoff/hpd.lef"
+
+[[rebuilt]]
+committed = "handoff/hpd_*.lib"
+built = "build/handoff/hpd_*.lib"
+
+[[rebuilt]]
+committed = "handoff/hpd_*.sdc"
+built = "build/handoff/hpd_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/hpd_pin_order.txt"
+built = "build/handoff/hpd_pin_order.txt"
