@@ -567,6 +567,18 @@ given in the interface specification, section Resets.
 In shift and capture each domain's reset comes straight from its pin, and
 the tester changes a reset only while every clock is stopped.
 
+clk_sys must run for at least four cycles while ``rst_adc_n`` is low, or
+``rst_sys_n`` must be asserted with it. An rst_adc_n that lies wholly inside
+a clk_sys stop is never seen on the clk_sys side, so the dump FIFO does not
+restart, and no record comes out until the next rst_sys_n (design review,
+E4; not fixed in release 1.1).
+
+In release 1.0 and 1.1 the first record after a restart of a locked
+combiner (after rst_adc_n or at ``NCO_START``) is marked filling but not
+acquire, and its time comes from the prediction rather than from the first
+lane. The records after it are acquisition records as the interface
+specification gives them (doc/verification.rst).
+
 Power
 -----
 
@@ -652,7 +664,12 @@ interface specification, section Test modes, gives the full rules.
      - 116
 
 Every flop but the 24 in the clock controllers, the clock mux and the reset
-synchronizers is on a chain, 5,389 in all (run 07). Shift was timed at the
+synchronizers is on a chain, 5,389 in all (run 07). The CORDIC's longer
+pipeline added flops after run 07. In release 1.1 (run 12, ``scan_shift.sh``
+on the ECO netlist) chains 0 to 4 hold 731, 732, 732, 731 and 732 flops,
+chains 5 and 6 hold 870 each and chain 7 116, 5,514 in all, and every chain
+shifts its length. The new register ``refill_pending`` sits on chain 1
+just ahead of ``restart_needed``, which took chain 1 from 731 to 732 flops. Shift was timed at the
 25 MHz of clk_scan, with +3.130 ns setup slack at slow and +0.032 ns hold
 slack at fast (run 07, sign-off).
 

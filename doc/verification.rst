@@ -37,7 +37,7 @@ link bus exactly two edges behind and zero in reset, the register protocol
    * - ``test=reset_sys``
      - rst_sys_n alone in mid-traffic and inside a dump burst, a held bank read across it, an access in the first cycle after it, reset values, the case exact after the restart; then rst_sys_n five cycles before a record, inside the combiner's last lane step, with a ``HIST_CTRL`` freeze requested through it: the freeze applies at the first epoch, ``HIST_LAST`` reads 0 and history slot 0 holds what it held before the reset
    * - ``test=reset_adc``
-     - rst_adc_n alone: lost and filling on the first new record, the refill length, no replayed record, intervals, ``ADC_EPOCH`` = 0 in the first cycle, shadows cleared; then a second rst_adc_n 30 ns after the first ends, while the FIFO restart request is unanswered, with clk_sys stopped from its middle until three epochs after it: the first record after carries lost, comes at least an epoch after clk_sys restarts, and the records after it are one epoch apart
+     - rst_adc_n alone: lost and filling on the first new record, the refill length, no replayed record, intervals, ``ADC_EPOCH`` = 0 in the first cycle, shadows cleared; then a second rst_adc_n 30 ns after the first ends, while the FIFO restart request is unanswered, with clk_sys stopped from its middle until three epochs after it: the first record after carries lost, comes at least an epoch after clk_sys restarts, and the records after it are one epoch apart; in release 1.1's testbench (eco/tb.patch) also the refill after it: the first record filling and acquire, N1 + N2 - 2 filling records, every filling record acquire, then plain records, the clk_adc bank at reset values and the case exact from a new start
    * - ``test=reset_reg``
      - rst_reg_n alone: a write held across it, SCRATCH cleared, first-cycle access, records unchanged, both banks unchanged
    * - ``test=reset_min``
@@ -143,14 +143,48 @@ that followed. The specification does not fix the buffering between the FIFO and
 the combiner, so no check written from it can tell which epoch must be
 dropped.
 
-The double reset of ``test=reset_adc`` also shows a departure of the RTL from
-the interface specification (Resets: after any reset the first records are
-marked filling and acquire). The first epoch after the second reset carries
-restart, is written while clk_sys is stopped, and is then dropped by the
-second FIFO restart. So the records after the restart carry lost, but none
-is marked filling or acquire, and the sections go on from their sums from
-before the resets. The testbench checks the restart and the record spacing in
-that sequence, not the refill.
+The double reset of ``test=reset_adc`` showed a departure of the release
+1.0 RTL from the interface specification (Resets: after any reset the first
+records are marked filling and acquire). The first epoch after the second
+reset carries restart, is written while clk_sys is stopped, and is then
+dropped by the second FIFO restart. So the records after the restart carry
+lost, but none is marked filling or acquire, and the sections go on from
+their sums from before the resets. Release 1.1 corrects this in the dump
+reader (doc/design_review.rst, E1), and its testbench checks the refill in
+that sequence. On release 1.0 the extended run fails with::
+
+  84148.640 ns ERROR reset_adc: first record after the second rst_adc_n: status 84 time 000036e7a1, expected filling and acquire
+  84148.640 ns ERROR reset_adc: refill after the second rst_adc_n: 0 filling records from record 114, expected 14 to 14
+
+On release 1.1's RTL the refill length, the acquire marks from the second
+filling record on, the plain records after the refill and the case from a
+new start all pass, and one check still fails::
+
+  84148.640 ns ERROR reset_adc: first record after the second rst_adc_n: status 85 time 0000377635, expected filling and acquire
+
+This is a second departure, in the combiner. The Combiner section sets
+acquire when the combiner is not locked or any lane of the epoch is filling,
+but the RTL takes acquire from the lock state alone when the epoch's first
+lane starts (``acquire <= !locked``). So the first filling epoch after a
+locked epoch is tracked with the firmware gains and its predicted time
+instead of acquired from zero. This happens at every restart of a locked
+combiner, in release 1.0 too: after a single rst_adc_n (record 59, status
+c5), after an rst_adc_n in a dump burst (record 76), and at ``NCO_START``,
+where ``check_start_record`` of the testbench expects "filling, no acquire"
+and so holds the departure as correct. The records after that first one are
+acquisition epochs and exact. The failing run stays in the testbench and is
+listed in signoff/pending. While it fails, sign-off's coverage and mutant
+checks of release 1.1 cannot run, since they need every run to pass with no
+mutant on, and the gate-level runs of ``test=reset_adc`` fail in the same
+way. A fix must clear the prediction and set acquire when the first lane of
+an epoch is filling, which touches the count operand of the shared
+multiplier and the 40 bits of ``tau_p``.
+
+Further weaknesses of the extended check: the sequence does not vary between
+seeds or ADC phases, so it is one fixed timing; only section lengths 8 and 8
+are used; the records between the refill and the new start are checked for
+their flags, not their values; and ``DUMP_LOST_COUNT``, ``ADC_EPOCH`` and the
+overrange count are not read after the double reset.
 
 Four-state reset and clock-controller checks
 --------------------------------------------

@@ -120,10 +120,19 @@ ideal. Hold before the clock tree is not meaningful and is not listed.
      - 0 at global routing
      - 0 router and 0 KLayout markers, LVS clean, 0 antenna nets; SIGNOFF PASS
      - 49,372 placed cells; clk_sys insertion 2.638 ns
+   * - 12
+     - ef1ee53; release 1.1 functional ECO (not signed off)
+     - functional ECO on run 11's final database; sign-off's equivalence, structure and frozen checks only
+     - +0.061 / 0 (stage's extracted timing, func)
+     - +0.440
+     - +0.066 (stage's extracted timing, fast)
+     - none (15 nets rerouted)
+     - 0 router markers, 0 antenna nets after one diode; DRC, LVS and the full sign-off not run
+     - 6 cells added, 2 removed, 1 antenna diode
 
 From run 04 on, timing is extracted with the kit's nominal rules unless a row
 says otherwise; sign-off's slow corner takes 1.12 times that capacitance.
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_trees.rst``,
 ``04_first_route.rst``, ``05_second_route.rst``, ``06_third_route.rst``, ``07_fourth_route.rst``,
-``08_fifth_route.rst``, ``09_sixth_route.rst``, ``10_seventh_route.rst``, ``11_release.rst``.
+``08_fifth_route.rst``, ``09_sixth_route.rst``, ``10_seventh_route.rst``, ``11_release.rst``, ``12_functional_eco.rst``.

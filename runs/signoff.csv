@@ -6,11 +6,11 @@ hpd,die_area_um2,2.22531e+06
 hpd,die_aspect,1.59992
 hpd,excepted_endpoints,25314
 hpd,exceptions,48
-hpd,hold_slack_ns,0.062074
+hpd,hold_slack_ns,0.065585
 hpd,max_delays_ns,7
 hpd,period_ns,7
-hpd,power_mw,69.0975
-hpd,setup_slack_ns,0.113892
+hpd,power_mw,67.8011
+hpd,setup_slack_ns,0.059853
 hpd,synth_cells,49968
 hpd,timed_endpoints,51314
 hpd,wire_length_um,2.61653e+06

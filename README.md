@@ -18,14 +18,40 @@ port on clk_reg.
 `SIGNOFF_ARGS=--release make signoff` on 3afc051, which differs only in two
 recorded counts of runs/signoff.csv, passed every own check (runs/11_release.rst).
 Both ran on run 11's build folder, built from a clean checkout, whose every
-stage stamp matched those commits' inputs. Every figure below comes from run
-11.
+stage stamp matched those commits' inputs. The targets table gives run 11.
+
+**Release 1.1 (functional ECO, commit ef1ee53 and its documents): not signed
+off.** Release 1.1 corrects the dump reader so that the sections refill after
+a second rst_adc_n during a FIFO restart (doc/design_review.rst, E1). The
+change is a patch in `eco/`, put into release 1.0's routed database by
+`flow/func_eco.tcl` (doc/plan.rst, Release 1.1 functional ECO): 6 cells and
+1 antenna diode added, 2 wire buffers removed, no other cell moved or
+resized, 15 nets rerouted, +260 um of wire, func slack as in release 1.0
+(run 12). Sign-off's equivalence check of the ECO netlist against the
+patched RTL's synthesis passed. The extended `test=reset_adc` still fails on
+one check, the acquire mark of the first record after the restart, which is
+a second departure, in the combiner, present in release 1.0 too
+(doc/verification.rst). It is listed in `signoff/pending`, and while it
+fails sign-off's coverage and mutant checks of release 1.1 cannot run. The
+full sign-off of release 1.1 has not been run. Figures of release 1.1 below
+name run 12; all others are run 11's. In runs/signoff.csv the rows of `hpd`
+for slack, hold and power were recorded again from release 1.0's database
+(`--only slack,power --record`: +0.060 ns, +0.066 ns, 67.8 mW); the other
+rows are those of f9d07cf.
+
 `runs/README.rst` lists every run and its commit. The RTL was frozen at
 555231a; the one change after it (the CORDIC at 16 pipeline cycles, cc20405)
 has its reason in its commit message, in runs/08_fifth_route.rst and in the
 design review.
 
 ## Targets
+
+Every figure is sign-off's (`signoff run signoff/hpd.toml --release`, run 11)
+unless the row names an own check. Placed cells: sign-off counts 49,424, the
+cell report 49,372; the cell report leaves out the 52 antenna diodes (its
+kinds table counts them apart). Release 1.1 (run 12) changes clk_sys setup
+to +0.061 ns and clk_adc setup to +0.440 ns in the ECO stage's own extracted
+timing, not yet sign-off's.
 
 | Target | Specification | Run 11 |
 | --- | --- | --- |
@@ -85,11 +111,22 @@ Open:
   and 05, and side runs on the trees of runs 08 and 09); the trees meet the
   insertion and skew limits at the default width. Listed in `signoff/pending`
   as the own row `clock_trunk`.
-- A departure of the RTL from the interface specification's reset rule,
-  found while writing tests for the mutants and not fixed: after a second
-  rst_adc_n during an unanswered dump FIFO restart with clk_sys stopped, the
-  records after the restart carry lost but none is marked filling or
-  acquire (doc/verification.rst).
+- Release 1.0's departure from the reset rule (after a second rst_adc_n
+  during an unanswered dump FIFO restart with clk_sys stopped, no refill) is
+  corrected in release 1.1's RTL and layout, but release 1.1 is not signed
+  off: its full sign-off has not been run, the hand-off views are release
+  1.0's, and runs/signoff.csv holds no release 1.1 figures.
+- The combiner marks the first record after a restart of a locked combiner
+  filling but not acquire, and tracks it from the prediction (releases 1.0
+  and 1.1). `test=reset_adc` of release 1.1 fails on it, so sign-off's bench,
+  gate-level runs of that test, coverage and mutants of release 1.1 are
+  listed in `signoff/pending`. The testbench's `check_start_record` expects
+  the same departure at `NCO_START`.
+- From the review of the change: a third rst_adc_n during the first slot after
+  the restart leaves that slot's last lanes unmarked (E2, minor), and an
+  rst_adc_n wholly inside a clk_sys stop is never seen, so the FIFO stops
+  until rst_sys_n (E4, serious, older than the change; the integration notes
+  give the rule that avoids it).
 - Three mutants survive, with the reasons in doc/verification.rst; one of
   them (the write-back correction) is equivalent at every port.
 - The shift-mode hold stage still spends the crossings' func budget (run 09
@@ -112,7 +149,8 @@ Open:
 | `flow/` | synthesis settings and the Tcl stages, synthesis to the ECO; `flow/handoff/` writes the views |
 | `tests/` | flow, simulation and view checks, and in `tests/cases/` their inputs and bad inputs |
 | `scripts/` | `make signoff` driver, GDS stream, pictures, wire RC calibration, endpoint tables |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.0 (`hpd.toml`) and 1.1 (`hpd_eco.toml`), the shared part, locked limits and the pending list |
+| `eco/` | release 1.1's RTL and testbench patches, its design file and the ECO patch list |
 | `handoff/` | the committed hand-off views |
 | `doc/` | interface specification, plan, design review, verification, model, integration notes |
 | `runs/` | run table, run records, pictures, `signoff.csv` |
@@ -131,8 +169,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's unit tests and the case check, `signoff run signoff/hpd.toml
---only lock,design,bench,coverage,mutants`, the four-state reset and
+It runs the model's unit tests and the case check, `signoff run signoff/hpd_eco.toml
+--only lock,design,bench,coverage,mutants` on release 1.1's RTL and testbench
+(SIGNOFF PARTIAL with the pending rows), the four-state reset and
 clock-controller simulations, the flow through placement with its checks,
 and `signoff run --early` on the placed database (about 13 minutes).
 
@@ -146,5 +185,12 @@ simulation, the four-state reset simulation on the RTL and three netlists,
 both clock-controller simulations, the clock report, the floorplan check,
 the cell breakdown and the pictures, one summary line each in
 `build/signoff/summary.txt`. The stages of run 11 took about 70 minutes at 8 threads with other runs beside them, the release sign-off 11 minutes and the own checks 13 minutes.
+
+`make base` builds release 1.0 alone. `make func-eco eco-gds` applies
+`eco/rtl.patch` and `eco/tb.patch` to a copy in `build/eco/src`, synthesizes
+it, and runs the functional ECO on release 1.0's final database into
+`build/eco/`. `make signoff` now judges release 1.1 (`signoff/hpd_eco.toml`)
+and runs the own checks on `build/eco/`; `signoff/hpd.toml` still judges
+release 1.0.
 
 The block is flat, so sign-off timing is already flat across it.
