@@ -8,6 +8,7 @@ set patch_file $::env(ECO_PATCH)
 source $flow_dir/settings.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/slack_report.tcl
+source $flow_dir/eco_procs.tcl
 file mkdir $eco_build/reports
 
 read_db $build/final.odb
@@ -308,11 +309,6 @@ proc sink_count {net} {
   }
   return $count
 }
-proc distance {inst x y} {
-  lassign [$inst getLocation] ix iy
-  return [expr {abs($ix - $x) + abs($iy - $y)}]
-}
-
 # Where a cell goes: the mean place of the placed drivers of its inputs and loads of its output,
 # so that a wide net's far loads do not pull it away
 proc target_of {inst} {
@@ -342,49 +338,6 @@ proc target_of {inst} {
     return {}
   }
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-# A place for INST at the fill cells nearest (X, Y): a run of abutting fill cells in one row that is
-# at least as wide, which are removed. What is left of the run is filled again after routing.
-proc place_in_fill {inst x y} {
-  set block [ord::get_db_block]
-  set width [[$inst getMaster] getWidth]
-  set fillers {}
-  foreach other [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$other getMaster] getName]]} {
-      lappend fillers [list [distance $other $x $y] $other]
-    }
-  }
-  set row_fill [dict create]
-  foreach entry $fillers {
-    set filler [lindex $entry 1]
-    lassign [$filler getLocation] fx fy
-    dict set row_fill $fy,$fx $filler
-  }
-  foreach entry [lsort -integer -index 0 $fillers] {
-    set first [lindex $entry 1]
-    lassign [$first getLocation] fx fy
-    set run [list $first]
-    set span [[$first getMaster] getWidth]
-    while {$span < $width && [dict exists $row_fill $fy,[expr {$fx + $span}]]} {
-      set next [dict get $row_fill $fy,[expr {$fx + $span}]]
-      lappend run $next
-      incr span [[$next getMaster] getWidth]
-    }
-    if {$span < $width} {
-      continue
-    }
-    set orient [$first getOrient]
-    foreach filler $run {
-      lappend ::removed_fill [$filler getName]
-      odb::dbInst_destroy $filler
-    }
-    $inst setOrient $orient
-    $inst setLocation $fx $fy
-    $inst setPlacementStatus PLACED
-    return
-  }
-  error "func_eco: no fill wide enough for [$inst getName]"
 }
 
 # Patch
@@ -551,57 +504,9 @@ detailed_route \
   -or_seed 1 \
   -verbose 1
 
-# Antennas of the rerouted nets: a diode into fill beside each gate pin that check_antennas
-# names, and that net routed again, in up to three rounds
-proc antenna_pins {report} {
-  set pins {}
-  set net ""
-  set channel [open $report]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> name]} {
-      set net $name
-    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin]} {
-      lappend pins $net $inst_name $pin
-    }
-  }
-  close $channel
-  return $pins
-}
-set diodes 0
-for {set round 1} {[check_antennas -report_file $eco_build/reports/func_eco_antennas.rpt] && $round <= 3} {incr round} {
-  global_route -start_incremental
-  set rerouted [dict create]
-  foreach {net_name inst_name pin} [antenna_pins $eco_build/reports/func_eco_antennas.rpt] {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
-    }
-    set gate [$block findInst $inst_name]
-    if {$gate eq "NULL"} {
-      set gate [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    }
-    if {$net eq "NULL" || $gate eq "NULL"} {
-      error "func_eco: antenna report names $net_name and $inst_name, which are not in the database"
-    }
-    set diode [new_inst eco_antenna_[incr diodes] $antenna_cell]
-    [$diode findITerm A] connect $net
-    place_in_fill $diode {*}[$gate getLocation]
-    dict set rerouted $net_name $net
-  }
-  global_connect
-  dict for {name net} $rerouted {
-    dict set touched $name $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "func_eco: antenna round $round, diodes on [dict keys $rerouted]"
-  global_route -end_incremental -allow_congestion
-  detailed_route \
-    -output_drc $eco_build/reports/func_eco_drc.rpt \
-    -or_seed 1 \
-    -verbose 1
-}
+# Antennas of the rerouted nets, in up to three rounds of diodes into fill
+set diodes [repair_eco_antennas $eco_build/reports/func_eco_antennas.rpt $eco_build/reports/func_eco_drc.rpt \
+  eco_antenna_ touched func_eco]
 
 filler_placement $fill_cells
 global_connect
