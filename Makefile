@@ -180,7 +180,7 @@ $(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth
 # The patch on release 1.0's final database, and the GDS of the result
 $(ECO_STAMPS)/func_eco: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" build/flow/final.odb build/flow/final_slow.spef build/flow/final_fast.spef \
-	  eco/patch.tcl flow/func_eco.tcl flow/corners.tcl flow/slack_report.tcl flow/settings.tcl scripts/def_net_changes.py \
+	  eco/patch.tcl flow/func_eco.tcl flow/eco_procs.tcl flow/corners.tcl flow/slack_report.tcl flow/settings.tcl scripts/def_net_changes.py \
 	  constraints/hpd_common.sdc constraints/hpd_func.sdc $(KIT_VIEWS) $(FAST_VIEWS)
 func-eco: $(ECO_BUILD)/final.odb
 $(ECO_BUILD)/final.odb: $(ECO_STAMPS)/func_eco
@@ -204,19 +204,62 @@ $(ECO_BUILD)/final.gds: $(ECO_STAMPS)/gds
 	  scripts/flow/gds.sh > $(ECO_BUILD)/gds_stream.log 2>&1
 
 # ------------------------------------------------------------------------------
+# Release 1.2: clock-tree power recovery on release 1.1's routed database
+# ------------------------------------------------------------------------------
+# The clock buffer sizes of flow/clock_power_table.tcl in three rounds, each in a session of its own
+# (flow/clock_power_eco.tcl), then the routing changes against release 1.1 and the slack in func and shift.
+POWER_BUILD := build/power_eco
+POWER_STAMPS := $(POWER_BUILD)/stamps
+POWER_INPUTS := flow/clock_power_eco.tcl flow/clock_power_table.tcl flow/eco_procs.tcl flow/corners.tcl \
+  flow/slack_report.tcl flow/settings.tcl flow/crossing_bounds.tcl constraints/hpd_common.sdc constraints/hpd_func.sdc \
+  constraints/hpd_shift.sdc $(KIT_VIEWS) $(FAST_VIEWS)
+
+.PHONY: power-eco power-eco-gds clock-power-plan
+$(POWER_STAMPS)/power_eco: $(ECO_BUILD)/final.odb FORCE
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" build/eco/final.odb build/eco/final_slow.spef build/eco/final_fast.spef \
+	  build/eco/final.def $(POWER_INPUTS) flow/routed_slack.tcl scripts/def_net_changes.py
+power-eco: $(POWER_BUILD)/final.odb
+$(POWER_BUILD)/final.odb: $(POWER_STAMPS)/power_eco
+	mkdir -p $(POWER_BUILD)/reports
+	for round in 1 2 3; do \
+	  POWER_ECO_FROM=$(ECO_BUILD) POWER_ECO_BUILD=$(POWER_BUILD) POWER_ECO_ROUND=$$round \
+	    /usr/bin/time -f "power_eco round $$round %e s" -o $(POWER_BUILD)/reports/power_eco_$$round.time \
+	    $(OPENROAD) flow/clock_power_eco.tcl > $(POWER_BUILD)/power_eco_$$round.log 2>&1 || exit 1; \
+	done
+	python3 scripts/def_net_changes.py $(ECO_BUILD)/final.def $(POWER_BUILD)/final.def $(POWER_BUILD)/reports/power_eco_routing.rpt
+	for mode in func shift; do \
+	  SLACK_DB=$(POWER_BUILD)/final.odb SLACK_SPEF=$(POWER_BUILD)/final SLACK_MODE=$$mode \
+	    SLACK_OUT=$(POWER_BUILD)/reports/clock_power_after_$$mode.rpt $(OPENROAD) flow/routed_slack.tcl \
+	    > $(POWER_BUILD)/slack_$$mode.log 2>&1 || exit 1; \
+	done
+
+# The plan's estimates: the table's resize alone on release 1.1's database, before routing
+clock-power-plan: $(ECO_BUILD)/final.odb
+	mkdir -p build/clock_power_plan
+	POWER_ECO_FROM=$(ECO_BUILD) POWER_ECO_BUILD=build/clock_power_plan POWER_ECO_ROUND=1 POWER_ECO_PLAN_ONLY=1 \
+	  $(OPENROAD) flow/clock_power_eco.tcl > build/clock_power_plan/plan.log 2>&1
+
+$(POWER_STAMPS)/gds: $(POWER_BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(POWER_BUILD)/final.def scripts/flow/gds.sh $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+power-eco-gds: $(POWER_BUILD)/final.gds
+$(POWER_BUILD)/final.gds: $(POWER_STAMPS)/gds
+	FLOW_BUILD=$(CURDIR)/$(POWER_BUILD) /usr/bin/time -f "gds %e s" -o $(POWER_BUILD)/reports/gds.time \
+	  scripts/flow/gds.sh > $(POWER_BUILD)/gds_stream.log 2>&1
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 # GDS, LEF, Liberty at both corners, netlists, SPEF, SDC of each mode and the pin order
 # from the final database, then the checks of the views after their rejected bad inputs
-# of the release, which is release 1.1's database after the functional ECO (RELEASE_BUILD).
+# of the release, which is release 1.2's database after the clock-tree power recovery (RELEASE_BUILD).
 HANDOFF_OUT := build/handoff
-RELEASE_BUILD := $(CURDIR)/$(ECO_BUILD)
+RELEASE_BUILD := $(CURDIR)/$(POWER_BUILD)
 
 .PHONY: handoff handoff-views
 handoff: handoff-views
 	HANDOFF_FROM=$(RELEASE_BUILD) HANDOFF_OUT=$(HANDOFF_OUT) tests/handoff/check_views.sh
 
-handoff-views: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
+handoff-views: $(POWER_BUILD)/final.odb $(POWER_BUILD)/final.gds
 	HANDOFF_FROM=$(RELEASE_BUILD) HANDOFF_OUT=$(HANDOFF_OUT) flow/handoff/views.sh
 
 # ------------------------------------------------------------------------------
@@ -269,14 +312,14 @@ sim-occ-final: export FINAL_NETLIST = $(RELEASE_BUILD)/final.v
 sim-occ-final: export FINAL_ODB = $(RELEASE_BUILD)/final.odb
 sim-occ-final: export FINAL_SPEF_SLOW = $(RELEASE_BUILD)/final_slow.spef
 sim-occ-final: export FINAL_SPEF_FAST = $(RELEASE_BUILD)/final_fast.spef
-sim-occ-final: $(ECO_BUILD)/final.odb
+sim-occ-final: $(POWER_BUILD)/final.odb
 	mkdir -p build/sim_occ_final
 	! tests/sim/occ_sdf.sh slow tests/cases/occ_sdf_gate_slow_rise.sdf > build/sim_occ_final/occ_sdf_gate_slow_rise.log 2>&1
 	grep -q '^FAIL .*capture clk_sys: clk_sys output has .* short high' build/sim_occ_final/occ_sdf_gate_slow_rise.log
 	tests/sim/occ_sdf.sh slow
 	tests/sim/occ_sdf.sh fast
 
-# Clock insertion and skew of the built trees in func and capture at both corners (design review R9),
+# Clock insertion and skew of the built trees in func, capture and shift at both corners (design review R9),
 # after its rejected bad input. Not part of CI.
 CLOCK_REPORT := $(FLOW_BUILD)/clock_report
 # clock_report DATABASE SPEF FOLDER
@@ -285,14 +328,17 @@ define clock_report
 	! CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl CLOCK_DB=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=func CLOCK_CORNER=slow \
 	  $(OPENROAD) tests/flow/clock_report.tcl > $(3)/limits_tight.log 2>&1
 	grep -q '^FAIL clk_sys insertion' $(3)/limits_tight.log
-	for mode in func capture; do \
+	! CLOCK_LIMITS=tests/cases/clock_skew_tight.tcl CLOCK_DB=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=shift CLOCK_CORNER=fast \
+	  $(OPENROAD) tests/flow/clock_report.tcl > $(3)/skew_tight_shift.log 2>&1
+	grep -q '^FAIL clk_sys skew' $(3)/skew_tight_shift.log
+	for mode in func capture shift; do \
 	  for corner in slow fast; do \
 	    log=$(3)/$${mode}_$$corner.log; \
 	    if ! CLOCK_DB=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(OPENROAD) tests/flow/clock_report.tcl > $$log 2>&1; then \
 	      grep -q '^FAIL ' $$log || echo "FAIL $$mode $$corner exited with an error, $$log"; \
 	    fi; \
 	    grep -q '^[0-9]* passed, [0-9]* failed$$' $$log || echo "FAIL $$mode $$corner stopped early, $$log"; \
-	    grep -E '^(PASS|FAIL) ' $$log | sed "s/^\(PASS\|FAIL\) /\1 $$mode $$corner /"; \
+	    grep -E '^(PASS|FAIL|INFO) ' $$log | sed "s/^\(PASS\|FAIL\|INFO\) /\1 $$mode $$corner /"; \
 	  done; \
 	done | tee $(3)/summary.txt; \
 	echo "$$(grep -c '^PASS' $(3)/summary.txt) passed, $$(grep -c '^FAIL' $(3)/summary.txt) failed"; \
@@ -302,31 +348,31 @@ endef
 .PHONY: clock-report clock-report-routed
 clock-report: $(FLOW_BUILD)/cts.odb
 	$(call clock_report,$<,,$(CLOCK_REPORT)/cts)
-clock-report-routed: $(ECO_BUILD)/final.odb
+clock-report-routed: $(POWER_BUILD)/final.odb
 	$(call clock_report,$<,$(RELEASE_BUILD)/final,$(CLOCK_REPORT)/final)
 
 # Cells of each stage by kind, for the run record
 .PHONY: cell-report
-cell-report: $(FLOW_BUILD)/final.odb $(ECO_BUILD)/final.odb
-	BREAKDOWN_STAGES="floorplan scan place cts grt hold route eco1 eco2 final func_eco=$(RELEASE_BUILD)/final.odb" \
+cell-report: $(FLOW_BUILD)/final.odb $(ECO_BUILD)/final.odb $(POWER_BUILD)/final.odb
+	BREAKDOWN_STAGES="floorplan scan place cts grt hold route eco1 eco2 final func_eco=$(CURDIR)/$(ECO_BUILD)/final.odb power_eco=$(RELEASE_BUILD)/final.odb" \
 	  BREAKDOWN_REPORT=$(FLOW_BUILD)/reports/cell_breakdown.rpt $(OPENROAD) flow/cell_breakdown.tcl > $(FLOW_BUILD)/cell_breakdown.log 2>&1
 	cat $(FLOW_BUILD)/reports/cell_breakdown.rpt
 
 # Placement by unit and the routed clock trees, as small pictures for the run records
 .PHONY: pictures
-pictures: $(ECO_BUILD)/final.odb
+pictures: $(POWER_BUILD)/final.odb
 	mkdir -p build/pictures
 	openroad -python -no_splash -exit -threads 4 scripts/layout_pictures.py $(RELEASE_BUILD)/final.odb build/pictures
 
 # Scan shift through every chain of the routed netlist, after its rejected bad input
 .PHONY: sim-scan
-sim-scan: $(ECO_BUILD)/final.odb
+sim-scan: $(POWER_BUILD)/final.odb
 	tests/sim/scan_shift.sh $(RELEASE_BUILD)/final.v --expect-fail tests/cases/scan_chain_broken.ys
 	tests/sim/scan_shift.sh $(RELEASE_BUILD)/final.v
 
 # The whole block to GDS, the sign-off command and the project's own checks. Hours; not part of CI.
 .PHONY: signoff
-signoff: $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.odb $(ECO_BUILD)/synth.v
+signoff: $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.gds $(POWER_BUILD)/final.gds $(ECO_BUILD)/synth.v
 	scripts/signoff.sh
 
 # ------------------------------------------------------------------------------

@@ -496,6 +496,380 @@ connectivity error (DRT-0206) with the rule kept off the nets at the block's
 pins on run 09's tree. So the trunks are routed at the default width, which
 meets the insertion and skew limits, and the rule stays an open item.
 
+Clock-tree power recovery (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 spends 29.76 mW of its 67.82 mW in the clock network (sign-off's
+power check on the workload, run 13), and every one of its 1,199 clock buffers
+is a ``sg13g2_buf_16``. Release 1.2 resizes them in place on release 1.1's
+routed database (``flow/clock_power_eco.tcl``, table in
+``flow/clock_power_table.tcl``). The base stages stay as they are, so that
+releases 1.0 and 1.1 rebuild exactly.
+
+**Why the tree is all buf_16.** Four settings of the tree step
+(``flow/cts.tcl``) each give buf_16, read from the step's log (CTS-0049 to
+CTS-0052) and from the tree builder's source (TritonCTS, ``selectSinkBuffer``
+and ``selectBestMaxCapBuffer``):
+
+- Leaves. ``-sink_clustering_buffer`` is not given, so the tree builder infers
+  the leaf buffer from ``-buf_list``. It takes the smallest buffer whose maximum
+  capacitance, times ``-sink_buffer_max_cap_derate`` (default 0.01), exceeds the
+  capacitance of a wire as long as the core's longer side (1,830 um, about
+  0.35 pF with the flow's wire RC). The kit gives buf_4, buf_8 and buf_16 1.2,
+  2.4 and 4.8 pF at slow, so at 0.01 none passes (12, 24 and 48 fF), and it
+  falls back to the buffer with the largest maximum capacitance: "Sink buffer
+  is sg13g2_buf_16" (CTS-0051).
+- Levels. The tree builder characterizes its wire segments with the list's
+  buffer of largest maximum capacitance ("Characterization buffer is
+  sg13g2_buf_16", CTS-0049). No ``-tree_buf`` is given, and every level of the
+  built tree is buf_16.
+- Roots. ``-root_buf sg13g2_buf_16`` is set on purpose, for the run from each
+  controller's output into the first level.
+- The fanout split after the tree (the 32 clk_reg buffers that the tree
+  builder hung on its root net) creates buf_16 cells by name.
+
+Repair after the tree (``repair_clock_nets``, ``repair_timing``) resizes no
+clock buffer. A new implementation would give the step
+``-sink_clustering_buffer sg13g2_buf_4``, ``-tree_buf sg13g2_buf_16`` and the
+same root buffer, and size the split buffers by their loads; the tree builder
+would then balance the tree with the leaves it actually uses.
+
+**Margins.** Insertion and skew are late arrivals with the 5% derate, from the
+pin to each register or SRAM clock pin, as the own clock report measures them
+(release 1.1: clk_sys 2.638 ns at slow, derate included). The resized tree must
+keep:
+
+- insertion at or below release 1.1's 2.638 ns for clk_sys at slow, so that its
+  62 ps of margin to the 2.7 ns limit (from the pin, controller included, in func
+  and capture) stays, and every other domain under 2.7 ns;
+- skew at most 0.6 ns per domain in func and capture, and per tree in shift.
+  In shift clk_scan clocks all three trees, but no scan chain crosses a tree
+  (Scan, below) and every path between trees is a synchronized crossing, so
+  only the skew within a tree bears on shift timing;
+- register clock-pin slew at most 120 ps at typical, which is sign-off's clocks
+  limit of 150 ps (judged at typical) less 20%, and at most 250 ps at slow. The
+  kit's Liberty limit, which sign-off's electrical check holds at every corner
+  on every pin, is 2.5 ns;
+- the SRAM clock pins within 0.3 ns of their capture flops (SRAM read margin);
+- setup and hold at or above release 1.1's worst (+0.061 ns setup at slow, +0.066
+  ns hold at fast in func, +0.072 ns hold at fast in shift) everywhere except
+  where repair restores them.
+
+**Classes and sizes.** ``flow/clock_power_table.tcl`` classes each clock buffer
+by the loads on its net: a *leaf* drives only sinks (flop clock pins, SRAM clock
+pins and the tree builder's dummy loads), a *leaf parent* drives only leaves
+and dummy loads, and every other buffer is *trunk* (the H-tree levels, the
+roots, the delay and split buffers, and the buffers that drive a clock gate,
+a controller or a clock mux). Leaves take buf_4; leaf parents and trunk keep
+buf_16; dummy loads on a leaf parent's net stand for a leaf's input and go from
+buf_16 to buf_4. Leaves are sized by group (the leaves of one parent), so that
+siblings stay alike:
+
+- A group with a leaf whose load exceeds 100 fF (pins and wire, extracted at
+  slow) takes buf_8, since a buf_4 there gives 125 ps of clock-pin slew at
+  typical, over the margin. Two clk_adc groups, 15 leaves.
+- A group whose input slew at slow, with the group at buf_4, exceeds 0.130 ns
+  keeps buf_16. A buf_4's delay grows with its input slew and its load: these
+  leaves would be 55 to 70 ps slower, and they clock the domain's latest
+  sinks, under the leaf parents whose nets carry 160 and 219 fF of wire. Two
+  clk_sys groups, 8 leaves. Other leaves slow by more (up to 100 ps on a
+  heavy gated leaf) but arrive early enough that insertion does not move.
+- Repair may give a group back its size (below).
+- A group that keeps or gets back its size takes its dummy loads back too.
+  The dummy loads beside the two buf_8 groups stay at the table's buf_4.
+
+The controllers are not resized: every buffer between a clock pin and its
+tree root drives a gate, a mux or another buffer, so it is trunk. The
+controllers' own flops (trigger synchronizer, edge detector, pulse window)
+hang on leaves of the raw pin clock, which do take buf_4; they steer the
+gate's enable, whose timing against the gate's clock sign-off checks as a
+gating check, and the controller simulations with SDF cover the pulses.
+
+The plan's premise that the lighter leaf inputs speed up every parent holds
+only for the leaf parents, since the trunk levels above them still drive
+buf_16 inputs. With every leaf at buf_4, clk_sys insertion at slow came out
+at 2.677 ns (39 ps of the 62 ps margin spent), skew at 0.382 ns, and the
+latest sinks were those of the two slow-input groups; keeping those groups
+at buf_16 gives the table below.
+
+The table comes from the resize alone (``make clock-power-plan``) on release
+1.1's database with release 1.1's extracted parasitics, before any rerouting,
+as ``flow/clock_levels.tcl`` reports each buffer at slow, fast and typical and
+``scripts/clock_levels_table.py`` sums them; a level counts buffers from the
+root behind the controller or clock gate. Loads are the slow corner's pins and
+wire; the delay change is each buffer's input-to-output delay after the resize
+less before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Class
+     - Size
+     - Levels
+     - Buffers
+     - Load, fF (mean / max)
+     - Delay change slow, ps (mean, range)
+     - Delay change fast, ps (mean, range)
+     - Worst slew at its loads, slow / typical, ps (before)
+   * - clk_adc
+     - leaf
+     - buf_16 to buf_4
+     - 2 to 7
+     - 209
+     - 41 / 80
+     - +46 (+32 to +86)
+     - +17 (+11 to +30)
+     - 166 / 103 (63 / 41)
+   * - clk_adc
+     - leaf
+     - buf_16 to buf_8
+     - 7
+     - 7
+     - 53 / 104
+     - +3 (-3 to +17)
+     - +0 (-1 to +4)
+     - 102 / 64 (64 / 42)
+   * - clk_adc
+     - leaf parent
+     - buf_16
+     - 1 to 6
+     - 33
+     - 74 / 137
+     - -23 (-26 to -8)
+     - -8 (-11 to -3)
+     - 79 / 52 (118 / 82)
+   * - clk_adc
+     - trunk
+     - buf_16
+     - 0 to 5
+     - 32
+     - 63 / 133
+     - +0 (+0 to +0)
+     - +0 (+0 to +0)
+     - 77 / 56 (77 / 56)
+   * - clk_adc, gated
+     - leaf
+     - buf_16 to buf_4
+     - 1 to 2
+     - 56
+     - 54 / 87
+     - +63 (+40 to +100)
+     - +18 (+9 to +32)
+     - 161 / 99 (60 / 41)
+   * - clk_adc, gated
+     - leaf
+     - buf_16 to buf_8
+     - 1
+     - 8
+     - 66 / 120
+     - +5 (-2 to +20)
+     - -4 (-6 to -1)
+     - 119 / 76 (78 / 53)
+   * - clk_adc, gated
+     - leaf parent
+     - buf_16
+     - 0 to 1
+     - 12
+     - 113 / 191
+     - -13 (-19 to -10)
+     - -4 (-5 to -2)
+     - 114 / 79 (167 / 125)
+   * - clk_adc, gated
+     - trunk
+     - buf_16
+     - 0
+     - 4
+     - 113 / 127
+     - +0 (+0 to +0)
+     - +0 (+0 to +0)
+     - 82 / 56 (82 / 56)
+   * - clk_reg
+     - leaf
+     - buf_16 to buf_4
+     - 2
+     - 32
+     - 23 / 62
+     - +38 (+30 to +77)
+     - +15 (+12 to +26)
+     - 119 / 73 (46 / 29)
+   * - clk_reg
+     - leaf parent
+     - buf_16
+     - 1
+     - 8
+     - 30 / 35
+     - -15 (-16 to -14)
+     - -7 (-7 to -6)
+     - 38 / 25 (56 / 38)
+   * - clk_reg
+     - trunk
+     - buf_16
+     - 0
+     - 1
+     - 223 / 223
+     - +0 (+0 to +0)
+     - +0 (+0 to +0)
+     - 117 / 82 (117 / 82)
+   * - clk_scan
+     - trunk
+     - buf_16
+     - 0 to 1
+     - 3
+     - 123 / 173
+     - +0 (+0 to +0)
+     - +0 (+0 to +0)
+     - 103 / 70 (103 / 70)
+   * - clk_sys
+     - leaf
+     - buf_16
+     - 9
+     - 8
+     - 37 / 44
+     - +0 (+0 to +0)
+     - +0 (+0 to +0)
+     - 53 / 34 (53 / 34)
+   * - clk_sys
+     - leaf
+     - buf_16 to buf_4
+     - 2 to 9
+     - 506
+     - 34 / 64
+     - +48 (+31 to +79)
+     - +19 (+4 to +29)
+     - 149 / 94 (59 / 38)
+   * - clk_sys
+     - leaf parent
+     - buf_16
+     - 1 to 8
+     - 124
+     - 49 / 300
+     - -14 (-19 to +0)
+     - -6 (-8 to +0)
+     - 194 / 149 (194 / 149)
+   * - clk_sys
+     - trunk
+     - buf_16
+     - 0 to 8
+     - 80
+     - 79 / 162
+     - -1 (-11 to +0)
+     - -0 (-5 to +0)
+     - 89 / 65 (89 / 65)
+   * - clk_sys, gated
+     - leaf
+     - buf_16 to buf_4
+     - 1 to 2
+     - 56
+     - 42 / 86
+     - +58 (+34 to +98)
+     - +20 (+13 to +31)
+     - 160 / 100 (59 / 41)
+   * - clk_sys, gated
+     - leaf parent
+     - buf_16
+     - 0 to 1
+     - 18
+     - 43 / 73
+     - -11 (-15 to -7)
+     - -4 (-6 to -3)
+     - 62 / 39 (84 / 58)
+   * - clk_sys, gated
+     - trunk
+     - buf_16
+     - 0
+     - 2
+     - 71 / 74
+     - +0 (+0 to +0)
+     - +0 (+0 to +0)
+     - 61 / 40 (61 / 40)
+
+**Expected timing** (the same estimate, ``tests/flow/clock_report.tcl`` and the
+flow's slack report on the resized database, release 1.1 in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Insertion slow, func and capture (ns)
+     - Skew slow (ns)
+     - Insertion fast (ns)
+     - Skew fast (ns)
+   * - clk_sys
+     - 2.638 (2.638)
+     - 0.343 (0.332)
+     - 1.114 (1.114)
+     - 0.159 (0.160)
+   * - clk_adc
+     - 2.312 (2.268)
+     - 0.161 (0.121)
+     - 0.936 (0.936)
+     - 0.070 (0.078)
+   * - clk_reg, func
+     - 0.929 (0.869)
+     - 0.060 (0.014)
+     - 0.366 (0.354)
+     - 0.017 (0.011)
+   * - clk_reg on clk_scan, capture
+     - 1.400 (1.341)
+     - 0.060 (0.014)
+     - 0.548 (0.536)
+     - 0.017 (0.011)
+
+In shift clk_scan clocks every tree through the controllers' muxes. Its
+insertion at slow is 2.720 ns on the clk_sys tree (2.720), 2.339 ns on clk_adc
+(2.296) and 1.400 ns on clk_reg (1.341), with the same skews per tree as in
+func; 2.7 ns does not bind in shift. No cell between a clock pin and its tree
+root is resized, so the gate's pulses in capture and the mux's switching in
+shift see the same clock.
+
+- Register clock-pin slew: at most 103 ps at typical and 166 ps at slow on a
+  buf_4 leaf, 76 and 119 ps on a buf_8 leaf (release 1.1: 53 and 78 ps).
+- SRAM clock pins: each stays within 0.175 ns of its capture flops (limit
+  0.3 ns; release 1.1 at most 0.133 ns). The read setup slacks at slow, which
+  are 0.72 to 0.93 ns in release 1.1, move by -0.08 to +0.02 ns.
+- Setup at slow: one path falls below +0.061 ns, u_ma_sec1.phase[0] to
+  u_dump_reader.out_lane[0] at +0.043 ns. Its launch and capture leaves slow
+  by 36 and 33 ps, their softer edges add about 20 ps of clock-to-output, and
+  the 5% derates widen the difference. The stage's setup repair gives that
+  group its size back.
+- Hold at fast: func moves from +0.066 to +0.045 ns on one path (``scan_in[6]``
+  to g_lane[0].u_nco.angle[1], a port path whose budget counts from the
+  domain's mean arrival, which the leaves move), shift from +0.072 to +0.070
+  ns. Hold moves by the difference between a path's launch and capture
+  branches, which the skew does not bound, so the routed figures decide. Hold
+  repair adds delay cells on the paths below the floors only.
+- Power, estimated with OpenSTA's report_power on the resized database with
+  release 1.1's typical parasitics and sign-off's workload activity of release
+  1.1: clock network 17.4 mW (29.76) and 55.2 mW in all (67.82), against the
+  goals of 18.0 and 56.0 mW. Sign-off measures the routed result.
+
+**The stage.** Three rounds, each in a session of its own, since extraction
+drops the router's patches from the database in memory:
+
+1. Resize by the table at each cell's origin and orientation, repair at
+   release 1.1's parasitics, and reroute only the nets at the pins of resized
+   and added cells (global route incremental, each such net's wires
+   destroyed, detailed route), with antenna diodes into fill where
+   ``check_antennas`` asks.
+2. The same repair on round 1's extraction, in func mode.
+3. Hold repair in shift mode, with func mode's bounds on the paths between
+   domains, then fill into the freed sites, and the final database, DEF,
+   netlist and corner parasitics.
+
+Capture mode is not repaired on its own: its clocks are func's through the
+controllers, apart from clk_reg on clk_scan, and sign-off times it. Repair
+touches only paths below release 1.1's worst. For setup it first gives
+the leaf groups of a failing path's launch and capture clock pins their size
+back, which restores release 1.1's clock on that path; what is left goes to
+``repair_timing`` with pin swaps and buffering only, so that no cell of
+release 1.1 moves or changes size outside the table. Hold delay cells go into
+fill beside where the repairer put them. ``repair_design`` runs only if
+Liberty's or the SDC's slew, capacitance or fanout limits break. The stage
+stops with an error if a cell of release 1.1 moves, is removed, or changes
+size outside the table.
+
+
 Scan
 ----
 

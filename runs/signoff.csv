@@ -29,3 +29,18 @@ hpd_eco,setup_slack_ns,0.061314
 hpd_eco,synth_cells,49986
 hpd_eco,timed_endpoints,51332
 hpd_eco,wire_length_um,2.64287e+06
+hpd_power,bench_record_interval_ps,639975
+hpd_power,cell_area_um2,785434
+hpd_power,core_area_um2,2.08933e+06
+hpd_power,die_area_um2,2.22531e+06
+hpd_power,die_aspect,1.59992
+hpd_power,excepted_endpoints,25322
+hpd_power,exceptions,48
+hpd_power,hold_slack_ns,0.072365
+hpd_power,max_delays_ns,7
+hpd_power,period_ns,7
+hpd_power,power_mw,55.3322
+hpd_power,setup_slack_ns,0.065013
+hpd_power,synth_cells,49986
+hpd_power,timed_endpoints,51332
+hpd_power,wire_length_um,2.64524e+06

@@ -53,19 +53,5 @@ build = "make eco-logic ECO_PATCH=tests/cases/eco_patch_dropped.tcl"
 fails = "equiv"
 needs = ["build/flow/final.odb", "build/eco/synth.v"]
 
-# Hand-off views, committed at the release and rebuilt by make handoff ahead of sign-off
-[[rebuilt]]
-committed = "handoff/hpd.lef"
-built = "build/handoff/hpd.lef"
-
-[[rebuilt]]
-committed = "handoff/hpd_*.lib"
-built = "build/handoff/hpd_*.lib"
-
-[[rebuilt]]
-committed = "handoff/hpd_*.sdc"
-built = "build/handoff/hpd_*.sdc"
-
-[[rebuilt]]
-committed = "handoff/hpd_pin_order.txt"
-built = "build/handoff/hpd_pin_order.txt"
+# The committed hand-off views are release 1.2's since the clock-tree power recovery, so they are
+# held equal to the build in signoff/hpd_power.toml, not here.

@@ -102,10 +102,45 @@ foreach inst [$block getInsts] {
 }
 set sinks [lsort -unique $sinks]
 
-# Domains by the clock at their tree in this mode
+# Domains by the clock at their tree in this mode. In shift clk_scan clocks every tree, so a sink
+# belongs to the domain whose controller or clock mux its tree starts from.
 set domains [dict create clk_sys clk_sys clk_adc clk_adc clk_reg clk_reg]
 if {$mode eq "capture"} {
   dict set domains clk_reg clk_scan
+} elseif {$mode eq "shift"} {
+  set domains [dict create clk_sys clk_scan clk_adc clk_scan clk_reg clk_scan]
+}
+set tree_roots {u_occ_sys.* clk_sys u_occ_adc.* clk_adc u_mux_reg.* clk_reg}
+proc sink_domain {name} {
+  global tree_roots
+  set block [ord::get_db_block]
+  set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    foreach {pattern domain} $tree_roots {
+      if {[string match $pattern [$driver getName]]} {
+        return $domain
+      }
+    }
+    # On through buffers, inverters and clock gates to the controller
+    set net "NULL"
+    foreach other [$driver getITerms] {
+      set pin [[$other getMTerm] getName]
+      if {[$other isInputSignal] && $pin in {A CLK}} {
+        set net [$other getNet]
+      }
+    }
+  }
+  return ""
 }
 
 puts "Clock report, mode $mode, corner $corner, $parasitics, late arrivals with 5% derate"
@@ -122,7 +157,7 @@ dict for {domain clock} $domains {
   foreach name $sinks {
     set pin [get_pins $name]
     set time [insertion $pin $clock]
-    if {$time eq ""} {
+    if {$time eq "" || ($mode eq "shift" && [sink_domain $name] ne $domain)} {
       continue
     }
     if {$latest eq "" || $time > [lindex $latest 0]} {
@@ -146,8 +181,13 @@ dict for {domain clock} $domains {
     continue
   }
   lassign $latest time name
-  check [expr {$time <= $insertion_limit}] [format "%s insertion %.3f ns (limit %.1f) at %s, clock %s" \
-    $domain $time $insertion_limit $name $clock]
+  if {$mode eq "shift"} {
+    # The insertion limit holds in func and capture; in shift it is reported
+    puts [format "INFO %s insertion %.3f ns at %s, clock %s (no limit in shift)" $domain $time $name $clock]
+  } else {
+    check [expr {$time <= $insertion_limit}] [format "%s insertion %.3f ns (limit %.1f) at %s, clock %s" \
+      $domain $time $insertion_limit $name $clock]
+  }
   set skew [expr {[lindex $tree_latest 0] - [lindex $earliest 0]}]
   check [expr {$skew <= $skew_limit}] [format "%s skew %.3f ns (limit %.1f) over %d sinks, %.3f at %s to %.3f at %s" \
     $domain $skew $skew_limit $count [lindex $earliest 0] [lindex $earliest 1] [lindex $tree_latest 0] [lindex $tree_latest 1]]
@@ -156,7 +196,10 @@ dict for {domain clock} $domains {
 # SRAM read branches: each SRAM's clock pin, the flops that capture its DOUT pins, and the worst
 # slack of its read paths and of the paths into its inputs. The dump-read branches were the
 # plan's trigger for moving the dump SRAMs; their insertion and read slack are reported here.
-if {[llength $srams] != 6} {
+if {$mode eq "shift"} {
+  puts "SRAM branches are reported in func and capture, where the SRAMs are read"
+  set srams {}
+} elseif {[llength $srams] != 6} {
   check 0 "[llength $srams] SRAMs found, not 6"
 }
 set dbu [$block getDbUnitsPerMicron]
