@@ -367,3 +367,89 @@ fault in the change.
      - minor
      - The Combiner section gives the rule the combiner applies, and the model follows it. The epoch is tracked and marked filling, and the epochs after it acquire.
      - ``test=ecc`` (the double-error record is not an acquisition, refill after it), model test ``test_filling_later_lane_waits_for_the_next_epoch``
+
+Review of the release 1.2 clock-tree power recovery
+---------------------------------------------------
+
+Release 1.2 resizes 871 clock buffers and 22 dummy loads of release 1.1's
+tree in place (doc/plan.rst, Clock-tree power recovery). The review was
+given only the plan's Clock trees section with its size table and expected
+timing, and the requirements, and worked the budgets through the plan's own
+numbers. It ran nothing, and it could bound branch delays only by adding the
+table's class ranges, since the table gives no per-branch data. The counts
+add up to 1,199 buffers, and the stated clk_adc and clk_reg insertion and
+skew changes lie within the bounds; every tree's skew stays under 0.6 ns
+even at the bound (clk_sys 0.453, clk_adc 0.240, clk_reg 0.063 ns at slow).
+The answers and the runs that cover each finding follow. Run 14 is the
+stage on release 1.1's database with the sign-off of release 1.2 and the
+own clock report on its routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Finding
+     - Severity
+     - Answer or fix
+     - Covered by
+   * - P1
+     - The plan compares 2.638 ns with 2.7 ns without saying whether the figure carries sign-off's 5% derate; with the derate added on top it would be 2.770 ns.
+     - serious (text)
+     - The figures are late arrivals with the 5% derate already in them, as the clock report measures them; the Margins paragraph now says so.
+     - Own clock report, func and capture, slow (run 14)
+   * - P2
+     - In shift clk_scan clocks all three trees, from 1.340 to 2.720 ns at slow, so its skew over the block is at least 1.38 ns against 0.6 ns.
+     - serious (text)
+     - Skew is held per tree in shift: no scan chain crosses a tree and every path between trees is a synchronized crossing. The plan now states it, and the clock report gives clk_scan's insertion and skew per tree in shift, with a bad input (tests/cases/clock_skew_tight.tcl) that it must reject.
+     - Own clock report, shift, slow and fast (run 14); sign-off's shift hold
+   * - P3
+     - The slew margin's corner and pins are not stated; resized leaves reach 160 to 166 ps at slow, and the kept leaf parents' nets 149 ps at typical.
+     - serious (text)
+     - Sign-off holds register clock-pin slew to 150 ps at typical and every pin to Liberty's limits (2.5 ns) at every corner. The plan now says which margin applies to which. The kept leaf parents' nets are buffer inputs, not register clock pins; on run 14 they read 167 ps at typical after rerouting, under the Liberty limit.
+     - Sign-off clocks (97.9 ps, typical) and electrical (run 14)
+   * - P4
+     - The clk_sys aim has no headroom after rerouting, and the rules are not applied again on round 1's extraction.
+     - minor
+     - Rounds 2 and 3 repair what falls below the floors on the extracted timing; insertion and slew are measured on the routed database, not re-predicted.
+     - Own clock report after the stage, sign-off clocks (run 14)
+   * - P5
+     - The 0.130 ns slow-input rule misses leaves that slow by up to 100 ps; an arrival-based rule would match the aim better.
+     - minor
+     - Those leaves arrive early, so insertion does not move. The plan's text no longer says the others slow by 30 to 50 ps. The rule stays, since it picked exactly the groups that set insertion.
+     - Own clock report, latest sink per domain (run 14)
+   * - P6
+     - The 100 fF heavy-leaf rule has no stated headroom; a buf_4 already gives 103 ps at typical at 80 fF.
+     - minor
+     - Accepted as set; the worst resized leaf reads 104 ps at typical after routing, under the 120 ps margin.
+     - clock_levels.tcl at typical on run 14, sign-off clocks
+   * - P7
+     - The load-based classes and the named trunk list disagree, and the buffers that clock only the controllers' own flops become buf_4.
+     - minor
+     - The classes decide; the text now says the controllers' own flops sit on buf_4 leaves of the raw clock, whose enable timing sign-off checks as gating and the controller simulations check with SDF. No buffer between a pin and its tree root is resized.
+     - Sign-off slack (gating), own OCC simulations with SDF at slow and fast (run 14)
+   * - P8
+     - Capture mode is neither estimated nor repaired.
+     - minor
+     - Its clocks are func's through the controllers, apart from clk_reg on clk_scan; the plan now says so. Sign-off times capture.
+     - Sign-off setup and hold in capture (run 14)
+   * - P9
+     - Shift hold moves by each pair's branch difference, which skew does not bound; it could fall to about +0.030 ns.
+     - minor
+     - Agreed. Round 3 repaired the one endpoint below +0.071 ns.
+     - Sign-off shift hold at fast, own scan shift simulation (run 14)
+   * - P10
+     - The SRAM read slack sentence conflicts with run 07's figures, and release 1.1's pin-to-flop skews are not given.
+     - minor
+     - The sentence now gives release 1.1's 0.72 to 0.93 ns (the clock report's read paths at slow) and its 0.133 ns skew; run 07's figures are older.
+     - Own clock report per SRAM (run 14)
+   * - P11
+     - Dummy loads do not follow their group's size.
+     - minor
+     - A kept or restored group takes its dummies back; the dummies beside the two buf_8 groups stay at buf_4, which the plan now says.
+     - Stage log, clock report (run 14)
+   * - P12
+     - Smaller inconsistencies: release 1.1's worst slews, the "level-5" wording, the setup example's parent change, the mean-arrival example, the port models, buf_4's Liberty capacitance, the stop rule.
+     - note
+     - Text corrected. The hand-off models are rebuilt from release 1.2. The stop rule allows size restores, and repair_design did not run.
+     - Plan text; sign-off rebuilt (run 14)

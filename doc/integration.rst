@@ -3,7 +3,7 @@ Estevan-HPD integration notes
 
 Estevan-HPD goes into the timing distribution chip as one hard block,
 ``hpd``, on IHP SG13G2. It is flat and holds six kit SRAM macros and
-49,372 placed cells (run 11), built with H = 4 harmonics, so the ID register
+49,388 placed cells (release 1.2, run 14), built with H = 4 harmonics, so the ID register
 reads 0x48504404. The ADC bus and the test pins enter at the south edge, the
 estimate record, the register port and the domain resets of clk_sys and
 clk_reg sit at the north edge, and the 144-bit link bus enters at the west
@@ -11,13 +11,14 @@ edge and leaves at the east edge exactly two clk_sys cycles later. Supply
 comes in over TopMetal1 straps, and TopMetal2 above the block belongs to the
 chip.
 
-Every figure below names its run. The clock insertion table and the IR drop
-come from run 11, the release 1.0 layout; the README gives its other
-figures. The pin positions, supply straps and the power breakdown were read
-from run 07's database and sign-off. The outline, the pin order and the
-supply grid are fixed by the flow's settings, so the positions are the same
-in run 11 (the committed pin order table, handoff/hpd_pin_order.txt, is run
-11's), while the power figures are run 07's estimates (run 11: 67.8 mW).
+Every figure below names its run. The clock insertion table, the power
+breakdown and the IR drop come from run 14, the release 1.2 layout; the
+README gives its other figures. The pin positions, supply straps and the
+current per strap were read from run 07's database and sign-off. The
+outline, the pin order and the supply grid are fixed by the flow's settings,
+so the positions are the same in every later run (the committed pin order
+table, handoff/hpd_pin_order.txt, is release 1.2's and unchanged since run
+11), while the current per strap is run 07's estimate at 67.52 mW.
 
 Outline
 -------
@@ -188,8 +189,8 @@ strap on all 24 VSS straps.
 The static IR drop is measured with the chip's supply modelled as TopMetal2
 straps 400 um apart, which cross every TopMetal1 strap at y = 190, 590 and
 990 um: sign-off's ir check feeds each net only at those 72 points
-(``[power]`` sources in the sign-off configuration). Run 11 gave 0.186%
-(2.23 mV) at 67.8 mW against the 3% limit. The figure holds if the chip's
+(``[power]`` sources in the sign-off configuration). Run 14 gave 0.149%
+(1.78 mV) at 55.3 mW against the 3% limit (run 11: 0.186% at 67.8 mW). The figure holds if the chip's
 TopMetal2 straps cross the block at that pitch or closer, each with a via
 array on every block strap of its net. With whole straps held at the supply,
 run 07 gave 0.18%. The 3% limit per rail counts from the block's TopMetal1
@@ -368,13 +369,14 @@ to its pin, and clk_reg through a clock mux that selects clk_scan when
 ``test_mode`` is 1. The insertion delays below include them. They are
 measured from the clock pin to every sink, late arrivals with the 5% derate,
 by our clock report (``make clock-report-routed``) on the routed database
-with its extracted parasitics. The mean is the one that sign-off's clocks
-check takes, midway between early and late arrival over the registers, and
+with its extracted parasitics; in shift it gives each tree apart, since no
+scan chain crosses a tree. The mean is the one that sign-off's clocks
+check takes (its port-skew items), midway between early and late arrival over the registers, and
 the port budgets count from it (next section). For clock balancing the chip
 brings each edge to the block's pin earlier than to the neighbours' registers
 by that mean.
 
-.. list-table:: Clock insertion from the block pin (ns), run 11
+.. list-table:: Clock insertion from the block pin (ns), run 14 (release 1.2)
    :header-rows: 1
 
    * - Clock and tree
@@ -387,76 +389,104 @@ by that mean.
    * - clk_sys
      - func, capture
      - slow
-     - 2.306
-     - 2.638
-     - 0.332
-     - 2.305
+     - 2.289
+     - 2.642
+     - 0.353
+     - 2.331
    * - clk_sys
      - func, capture
      - fast
      - 0.955
-     - 1.114
-     - 0.160
-     - 0.979
+     - 1.129
+     - 0.174
+     - 0.987
    * - clk_adc
      - func, capture
      - slow
-     - 2.148
-     - 2.269
-     - 0.121
-     - 2.087
+     - 2.163
+     - 2.322
+     - 0.159
+     - 2.115
    * - clk_adc
      - func, capture
      - fast
-     - 0.858
-     - 0.936
-     - 0.078
-     - 0.877
+     - 0.869
+     - 0.940
+     - 0.071
+     - 0.883
    * - clk_reg
      - func
      - slow
-     - 0.854
-     - 0.868
-     - 0.014
-     - 0.812
+     - 0.870
+     - 0.932
+     - 0.062
+     - 0.836
    * - clk_reg
      - func
      - fast
-     - 0.343
-     - 0.354
-     - 0.011
-     - 0.337
+     - 0.349
+     - 0.367
+     - 0.018
+     - 0.344
    * - clk_scan on the clk_reg tree
      - capture
      - slow
-     - 1.325
-     - 1.340
-     - 0.014
-     - 1.261
+     - 1.339
+     - 1.401
+     - 0.062
+     - 1.282
    * - clk_scan on the clk_reg tree
      - capture
      - fast
+     - 0.531
+     - 0.549
+     - 0.018
      - 0.525
-     - 0.536
-     - 0.011
-     - 0.519
-   * - clk_scan on every tree
+   * - clk_scan on the clk_sys tree
      - shift
      - slow
-     - not measured
-     - not measured
-     - not measured
-     - 2.279
-   * - clk_scan on every tree
+     - 2.375
+     - 2.727
+     - 0.353
+     - 2.309 (every tree)
+   * - clk_scan on the clk_adc tree
+     - shift
+     - slow
+     - 2.191
+     - 2.350
+     - 0.159
+     - (as above)
+   * - clk_scan on the clk_reg tree
+     - shift
+     - slow
+     - 1.339
+     - 1.401
+     - 0.062
+     - (as above)
+   * - clk_scan on the clk_sys tree
      - shift
      - fast
-     - not measured
-     - not measured
-     - not measured
-     - 0.955
+     - 0.972
+     - 1.146
+     - 0.174
+     - 0.963 (every tree)
+   * - clk_scan on the clk_adc tree
+     - shift
+     - fast
+     - 0.859
+     - 0.930
+     - 0.071
+     - (as above)
+   * - clk_scan on the clk_reg tree
+     - shift
+     - fast
+     - 0.531
+     - 0.549
+     - 0.018
+     - (as above)
 
 Slow is 1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C with
-minimum RC. The skew is taken over 3,665 clk_sys, 1,744 clk_adc and 118
+minimum RC. The skew is taken over 3,667 clk_sys, 1,744 clk_adc and 118
 clk_reg sinks, against the specification's 0.6 ns, and the insertion against
 its 2.7 ns.
 
@@ -469,10 +499,10 @@ but the ADC bus count from the mean clock arrival at the block's registers
 register pin for each clock. The ADC bus is forwarded with clk_adc, so its budget
 counts from the clk_adc pin. As an example, ``link_in_data`` may change at
 the west pins up to 3.5 ns after the clk_sys edge reaches the block's
-registers, which at slow is 2.240 + 3.5 = 5.74 ns after the edge at the
-clk_sys pin (run 07). Because every minimum delay is 0 ns, an input must also
-not change before the edge reaches the registers, 0.959 ns after the pin at
-fast (run 07). A chip tree that balanced the neighbours to the block's clock
+registers, which at slow is 2.331 + 3.5 = 5.83 ns after the edge at the
+clk_sys pin (run 14). Because every minimum delay is 0 ns, an input must also
+not change before the edge reaches the registers, 0.987 ns after the pin at
+fast (run 14). A chip tree that balanced the neighbours to the block's clock
 pin instead would break this hold assumption.
 
 .. list-table:: Port budgets in function and capture mode
@@ -584,32 +614,37 @@ a restart.
 Power
 -----
 
-Power was measured by sign-off on the final netlist of run 07 with its
-extracted parasitics and the activity of the testbench's sustained workload
-(``test=workload``, 115.5 us, one record every 639,975 ps, activity on every
-one of 162,343 pins). The workload runs clk_sys at 7.0 ns, clk_adc at
-10.0 ns and clk_reg at 40.0 ns in function mode. The corner is typical
-(1.20 V, 25 C), and glitch power is left out because the activity comes
-from a simulation without cell delays. Power at the slow and fast corners was
-not measured.
+Power is measured by sign-off on the final netlist with its extracted
+parasitics and the activity of the testbench's sustained workload
+(``test=workload``, one record every 639,975 ps, activity on every pin). The
+workload runs clk_sys at 7.0 ns, clk_adc at 10.0 ns and clk_reg at 40.0 ns
+in function mode. The corner is typical (1.20 V, 25 C), and glitch power is
+left out because the activity comes from a simulation without cell delays.
+Power at the slow and fast corners was not measured. Release 1.2 resized the
+clock tree's leaves (doc/plan.rst, Clock-tree power recovery), which took
+the clock network from 29.76 to 17.49 mW.
 
-.. list-table:: Power and static IR drop, run 07 (sign-off power and ir checks)
+.. list-table:: Power and static IR drop (sign-off power and ir checks), release 1.1 (run 13) and release 1.2 (run 14)
    :header-rows: 1
 
    * - Item
-     - Value
+     - Release 1.1
+     - Release 1.2
    * - Total
-     - 67.52 mW
+     - 67.82 mW
+     - 55.33 mW
    * - Internal, switching, leakage
-     - 50.36, 17.15 and 0.012 mW
+     - 50.63, 17.18 and 0.012 mW
+     - 39.96, 15.36 and 0.012 mW
    * - Clock network, sequential, combinational
-     - 30.00, 27.63 and 9.62 mW
+     - 29.76, 28.26 and 9.52 mW
+     - 17.49, 28.04 and 9.53 mW
    * - SRAM macros
      - 0.27 mW
-   * - Static IR drop, VDD
-     - 0.18% (2.16 mV), worst at (1,054.8, 1,043.8) um, against 3%
-   * - Static IR drop, VSS
-     - 0.14% (1.69 mV), worst at (1,857.1, 850.3) um, against 3%
+     - 0.27 mW
+   * - Static IR drop, worst rail
+     - 0.186% (2.23 mV)
+     - 0.149% (1.78 mV)
 
 Dynamic IR drop and current density were not measured.
 
@@ -685,7 +720,7 @@ Some figures rest on the kit's SRAM models and are estimates.
 - Power, the static IR drop and the current per strap take the SRAMs from
   the kit's typical Liberty views only (1.20 V, 25 C), at the typical corner
   of the whole block. They are estimates. The SRAMs add 0.27 mW to the
-  67.52 mW in run 07.
+  55.33 mW of release 1.2 (run 14).
 - Timing, insertion delays and the hand-off Liberty models use the kit's
   SRAM Liberty views at slow (1.08 V, 125 C) and fast. The kit has no SRAM
   view at -40 C, so the fast corner takes the one at 1.32 V and -55 C.

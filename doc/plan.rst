@@ -869,6 +869,13 @@ Liberty's or the SDC's slew, capacitance or fanout limits break. The stage
 stops with an error if a cell of release 1.1 moves, is removed, or changes
 size outside the table.
 
+On the routed database (run 14) the estimates held but for clk_sys
+insertion, which came out at 2.642 ns, 4 ps over the aim, because the
+detailed router also rerouted the kept groups' nets among 166 neighbouring
+nets. Skews came out at 0.353 ns (clk_sys), 0.159 ns (clk_adc) and 0.062 ns
+(clk_reg) at slow, register clock-pin slew at 97.9 ps at typical, and the
+clock network at 17.49 mW of 55.33 mW (runs/14_release_1_2.rst).
+
 
 Scan
 ----

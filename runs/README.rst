@@ -138,6 +138,15 @@ ideal. Hold before the clock tree is not meaningful and is not listed.
      - none (39 patch nets and 6 neighbours rerouted)
      - 0 router and 0 KLayout markers, LVS clean, 0 antenna nets after one diode; SIGNOFF PASS (33 checks)
      - 49,385 placed cells: 15 patch cells and 1 antenna diode added, 2 buffers removed
+   * - 14
+     - 4eac11c; release 1.2
+     - clock-tree power recovery on run 13's final database (``make power-eco``), then ``make signoff --release`` on a clean checkout
+     - +0.065 / 0 (sign-off, func and capture)
+     - +0.424 (stage's extracted timing)
+     - +0.072 worst (func, capture and shift at fast)
+     - none (1,074 nets at resized and added cells and 166 neighbours rerouted)
+     - 0 router and 0 KLayout markers, LVS clean, 0 antenna nets; SIGNOFF PASS (33 checks)
+     - 49,388 placed cells: 893 resized, 3 hold delay cells added; power 55.33 mW (clock network 17.49 mW)
 
 From run 04 on, timing is extracted with the kit's nominal rules unless a row
 says otherwise; sign-off's slow corner takes 1.12 times that capacitance.
@@ -145,4 +154,4 @@ says otherwise; sign-off's slow corner takes 1.12 times that capacitance.
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_trees.rst``,
 ``04_first_route.rst``, ``05_second_route.rst``, ``06_third_route.rst``, ``07_fourth_route.rst``,
 ``08_fifth_route.rst``, ``09_sixth_route.rst``, ``10_seventh_route.rst``, ``11_release.rst``, ``12_functional_eco.rst``,
-``13_release_1_1.rst``.
+``13_release_1_1.rst``, ``14_release_1_2.rst``.

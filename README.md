@@ -13,13 +13,44 @@ port on clk_reg.
 
 ![Placement by unit, run 11](runs/place.png)
 
+**Release 1.2 at commit 4eac11c: SIGNOFF PASS.** `SIGNOFF_ARGS=--release
+make signoff` on a clean checkout of 4eac11c gave SIGNOFF PASS (33 checks
+passed, `signoff/hpd_power.toml`) and passed all 13 own checks. Its build
+folder was run 14's, on which the release run reran no stage; the hpd_power
+rows of runs/signoff.csv in 4eac11c were recorded on that build by a
+`--record` run of their own (runs/14_release_1_2.rst). The targets table
+gives release 1.2, and every figure in this README comes from 4eac11c's
+build unless it names another run.
+
+Release 1.2 is a clock-tree power recovery on release 1.1's routed
+database, with release 1.1's function. Every one of release 1.1's 1,199
+clock buffers was a buf_16, because the tree step inferred its leaf buffer
+for a core-long wire. `flow/clock_power_eco.tcl` resizes them in place by
+the table in `flow/clock_power_table.tcl` (doc/plan.rst, Clock-tree power
+recovery):
+- 859 leaves to buf_4 and 15 heavy leaves to buf_8, with 22 dummy loads; the
+  leaves under the two longest leaf-parent nets and one group that a setup
+  path needed keep buf_16, as do the trunk and the leaf parents.
+- Each resized cell keeps its origin and orientation; no cell moved or was
+  removed, and repair added three hold delay cells.
+- The 1,074 nets at the resized and added cells' pins were rerouted, and the
+  detailed router also rerouted 166 neighbouring nets (+2.4 mm of wire).
+
+Against release 1.1, the clock network's power goes from 29.76 to 17.49 mW
+and the total from 67.82 to 55.33 mW. clk_sys setup at slow goes from
++0.061 to +0.065 ns, hold from +0.066 to +0.072 ns, clk_sys insertion from
+2.638 to 2.642 ns and skew from 0.332 to 0.353 ns, register clock-pin slew
+at typical from 56.6 to 97.9 ps, and IR drop from 0.186% to 0.149%. The
+hand-off Liberty models changed; the SDC files keep their budgets with new
+reference registers, and the LEF and pin order are unchanged.
+
 **Release 1.1 at commit e716d4a: SIGNOFF PASS.** `SIGNOFF_ARGS=--release
 make signoff` on a clean checkout of e716d4a gave SIGNOFF PASS (33
 checks passed) and passed every own check. Its build folder was built by run
 13 from a clean checkout of ccf2d76 with an empty build folder, and e716d4a
 differs from ccf2d76 only in the release 1.1 rows of runs/signoff.csv, which
 `signoff run signoff/hpd_eco.toml --record` wrote on that build
-(runs/13_release_1_1.rst). The targets table gives release 1.1.
+(runs/13_release_1_1.rst), which gives its figures.
 
 Release 1.1 is a functional ECO on release 1.0's routed database, which
 `make` rebuilds first, byte for byte. It corrects two departures from the
@@ -60,30 +91,32 @@ design review. The changes of release 1.1 are the patches in `eco/`.
 
 ## Targets
 
-Every figure is sign-off's (`signoff run signoff/hpd_eco.toml`, run 13)
-unless the row names an own check. Placed cells: sign-off counts 49,438, the
-cell report 49,385; the cell report leaves out the 53 antenna diodes (its
+Every figure is sign-off's (`signoff run signoff/hpd_power.toml`, run 14)
+unless the row names an own check. Placed cells: sign-off counts 49,441, the
+cell report 49,388; the cell report leaves out the 53 antenna diodes (its
 kinds table counts them apart).
 
-| Target | Specification | Release 1.1 (run 13) |
+| Target | Specification | Release 1.2 (run 14) |
 | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, `--release`, 33 checks passed |
 | Record interval | 640 ns (639,000 to 641,000 ps) | 639,975 ps (bench `test=workload`) |
-| Setup, slow (1.08 V, 125 C), func / capture / shift | no violation | +0.061 / +0.061 / +2.433 ns |
-| Setup, typical and fast (func) | no violation | +2.344 and +2.668 ns |
-| Hold, every mode and corner | no violation | +0.066 ns worst; shift fast +0.072 ns |
-| Insertion delay, pin to sinks, controller included (func and capture) | 2.7 ns or less | clk_sys 2.638 ns slow (1.114 fast), clk_adc 2.268, clk_reg 0.869 (clk_scan in capture 1.341), own clock report |
-| Skew per domain | 0.6 ns or less | clk_sys 0.332, clk_adc 0.121, clk_reg 0.014 ns at slow, own clock report |
-| Static IR drop | 3% or less per rail | 0.19% (2.23 mV) at 67.8 mW, fed at 72 TopMetal2 crossing points a net |
+| Setup, slow (1.08 V, 125 C), func / capture / shift | no violation | +0.065 / +0.065 / +2.420 ns |
+| Setup, typical and fast (func) | no violation | +2.319 and +2.653 ns |
+| Hold, every mode and corner | no violation | +0.072 ns worst (func, capture and shift at fast) |
+| Insertion delay, pin to sinks, controller included (func and capture) | 2.7 ns or less | clk_sys 2.642 ns slow (1.129 fast), clk_adc 2.322, clk_reg 0.932 (clk_scan in capture 1.401), own clock report |
+| Skew per domain | 0.6 ns or less | clk_sys 0.353, clk_adc 0.159, clk_reg 0.062 ns at slow, the same per tree in shift, own clock report |
+| Register clock-pin slew | 150 ps at typical (sign-off) | 97.9 ps |
+| Power on the workload (own goals in `signoff/hpd_power.toml`) | clock network 18.0 mW, total 56.0 mW | 17.49 mW and 55.33 mW (release 1.1: 29.76 and 67.82 mW) |
+| Static IR drop | 3% or less per rail | 0.15% (1.78 mV) at 55.3 mW, fed at 72 TopMetal2 crossing points a net |
 | DRC, LVS, routing, antennas | no violation | 0 DRC markers, LVS clean, 0 router markers, no antenna net |
-| Outline (locked goals) | die 2,214,000 to 2,237,000 um2, aspect 1.59 to 1.61 | 1,886.88 x 1,179.36 um, 2,225,311 um2, aspect 1.5999; utilization 63.8% at the end |
-| Size | about 33,000 placed cells | 49,385 placed (38,681 logic cells by sign-off's count) at H = 4; doc/plan.rst breaks down the cells the flow adds |
+| Outline (locked goals) | die 2,214,000 to 2,237,000 um2, aspect 1.59 to 1.61 | 1,886.88 x 1,179.36 um, 2,225,311 um2, aspect 1.5999 |
+| Size | about 33,000 placed cells | 49,388 placed (38,681 logic cells by sign-off's count) at H = 4; doc/plan.rst breaks down the cells the flow adds |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% lines, 99.3% branches; 93% of all and 95% of control mutants caught |
-| Functional ECO (own goals in `signoff/hpd_eco.toml`) | only the patch changes; equal to the patched RTL | equivalence 6 of 6; frozen 7 of 7; 15 cells added, 2 removed, 0 moved or resized, 47 nets rerouted |
+| Power recovery (own goals in `signoff/hpd_power.toml`) | only the clock buffers change size; function of release 1.1 | equivalence 6 of 6 against release 1.1's synthesis; frozen 5 of 5; 893 resized, 3 added, 0 moved or removed, 1,211 nets rerouted |
 | Scan shift through every chain | every chain shifts its length | PASS, 25 of 25 shifts (8 chains, 5,515 scan flops) |
 | Control outputs after reset (RTL, synthesized, final and hand-off netlists) | none unknown | PASS on all four |
 | OCC pulses, synthesized netlist and routed netlist with SDF at slow and fast | two full-width pulses per trigger, no runt, no edge while scan_en settles | PASS on the synthesized netlist, both bad inputs rejected; PASS on the routed netlist, 1,553 of 1,553 checks at slow and at fast |
-| Clock report (insertion, skew, SRAM branches) | all pass | PASS, 48 passed, 0 failed |
+| Clock report (insertion, skew, SRAM branches; func, capture, shift) | all pass | PASS, 54 passed, 0 failed |
 | Floorplan and scan settings on the final database | macros, pins, keep-outs, layers, 8 chains | PASS, check_floorplan: 0 failures |
 | Hand-off views and their checks | all pass | PASS, 11 passed, 0 failed |
 
@@ -113,6 +146,10 @@ pins, supply, clocks, budgets, resets, test modes, power and what is open.
 
 ## Closed and open
 
+Closed in release 1.2: the clock network's power, below its goal, with
+setup, hold, insertion, skew and clock slew within the limits; the shift
+mode's clock figures per tree in the clock report.
+
 Closed in release 1.1: the two departures above, with their tests
 (`test=reset_adc`, the start record at every `NCO_START`, and an NCO start
 in an epoch that the full FIFO drops in `test=fifo`); setup and hold in
@@ -121,10 +158,13 @@ and 5% OCV; electrical limits at every SRAM pin; antennas; clock insertion
 and skew; the crossings; every own check listed above.
 
 Open:
-- Six neighbouring nets whose pins did not change were rerouted by the
-  detailed router around the combiner's patch nets, so the ECO does not keep
-  every wire outside the patch (runs/13_release_1_1.rst). No cell outside the
-  patch moved.
+- The detailed router rerouted 166 nets whose pins did not change around the
+  power recovery's 1,074 nets (16 of them clock nets), so the stage does not
+  keep every other wire (runs/14_release_1_2.rst). The same held for six nets
+  in release 1.1's functional ECO. No cell outside the resize moved.
+- clk_sys insertion at slow is 2.642 ns, 4 ps later than release 1.1's
+  2.638 ns that the power recovery's plan aimed to keep, because the kept
+  groups' nets were among the rerouted neighbours; 58 ps remain to 2.7 ns.
 - The plan's double-width, double-spacing clock trunk is not used. Four
   attempts left trunk nets unconnected in the ECO's detailed routing (runs 04
   and 05, and side runs on the trees of runs 08 and 09); the trees meet the
@@ -154,10 +194,10 @@ Open:
 | `tb/` | self-checking top-level testbench (12 runs) |
 | `model/` | bit-exact reference model, its unit tests and the case generator |
 | `constraints/` | SDC by mode (func, shift, capture) |
-| `flow/` | synthesis settings and the Tcl stages, synthesis to the ECO; `flow/handoff/` writes the views |
+| `flow/` | synthesis settings and the Tcl stages, synthesis to the ECOs, the power recovery and its size table; `flow/handoff/` writes the views |
 | `tests/` | flow, simulation and view checks, and in `tests/cases/` their inputs and bad inputs |
 | `scripts/` | `make signoff` driver, GDS stream, pictures, wire RC calibration, endpoint tables |
-| `signoff/` | sign-off configurations of release 1.0 (`hpd.toml`) and 1.1 (`hpd_eco.toml`), the shared part, locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.0 (`hpd.toml`), 1.1 (`hpd_eco.toml`) and 1.2 (`hpd_power.toml`), the shared part, locked limits and the pending list |
 | `eco/` | release 1.1's RTL and testbench patches, its design file and the ECO patch list |
 | `handoff/` | the committed hand-off views |
 | `doc/` | interface specification, plan, design review, verification, model, integration notes |
@@ -193,15 +233,19 @@ simulation, the four-state reset simulation on the RTL and three netlists,
 both clock-controller simulations, the clock report, the floorplan check,
 the cell breakdown and the pictures, one summary line each in
 `build/signoff/summary.txt`. In run 13 the stages, release 1.0's and the
-functional ECO, took 70 minutes at 8 threads from an empty build folder, the
-sign-off about 30 minutes and the own checks 13 minutes. A `--release` run
+functional ECO, took 70 minutes at 8 threads from an empty build folder; the
+power recovery adds 17 minutes (run 14), the sign-off about 30 minutes and
+the own checks 17 minutes. A `--release` run
 refuses `--record`, so runs/signoff.csv is written by a run of its own.
 
 `make base` builds release 1.0 alone. `make func-eco eco-gds` applies
 `eco/rtl.patch` and `eco/tb.patch` to a copy in `build/eco/src`, synthesizes
 it, and runs the functional ECO on release 1.0's final database into
-`build/eco/`. `make signoff` now judges release 1.1 (`signoff/hpd_eco.toml`)
-and runs the own checks on `build/eco/`; `signoff/hpd.toml` still judges
-release 1.0.
+`build/eco/`. `make power-eco power-eco-gds` runs the power recovery on
+release 1.1's final database into `build/power_eco/`, and
+`make clock-power-plan` writes the resize alone for the plan's estimates.
+`make signoff` now judges release 1.2 (`signoff/hpd_power.toml`) and runs
+the own checks on `build/power_eco/`; `signoff/hpd_eco.toml` still judges
+release 1.1 and `signoff/hpd.toml` release 1.0.
 
 The block is flat, so sign-off timing is already flat across it.
