@@ -145,6 +145,20 @@ SIGNOFF PASS hpd_eco: 32 passed, rebuilt and levels not applicable, its
 two bad patches caught by equiv, and its figures within the record (setup
 +0.061 ns, hold +0.066 ns, 67.82 mW).
 
+Clean rebuild
+-------------
+
+A clean checkout of 5b77831 built every stage into an empty build folder
+(``make gds eco-gds power-eco-gds``, 79 minutes at 8 threads). Release 1.0's
+routed and final databases and final DEF, and release 1.1's final database,
+DEF and netlist, came out byte for byte equal to run 13's, and their GDS files
+equal but for the stream's time stamps. Release 1.2's final DEF, netlist and
+both corner SPEFs (but for their date line) came out equal to run 14's, and
+its GDS equal but for time stamps. Its .odb files (route1, route2 and final)
+are the same size as run 14's but differ in about 11 MB of their contents from
+round 1 on; what differs inside the database was not traced, and the layout
+that the DEF gives is the same.
+
 Not done
 --------
 
@@ -156,3 +170,5 @@ Not done
   set as its aim, through the rerouted kept groups; the margin to 2.7 ns is
   58 ps.
 - Capture mode was not repaired on its own; sign-off timed it.
+- The power recovery's .odb does not rebuild byte for byte (above), though its
+  DEF, netlist, parasitics and GDS do.
