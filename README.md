@@ -175,6 +175,10 @@ Open:
   and an rst_adc_n wholly inside a clk_sys stop is never seen, so the FIFO
   stops until rst_sys_n (E4, serious, older than release 1.1; the
   integration notes give the rule that avoids it).
+- A clean rebuild reproduces releases 1.0 and 1.1 byte for byte, and release
+  1.2's DEF, netlist, parasitics and GDS (but for time stamps), but not its
+  .odb files, which differ inside from the power recovery's first round on
+  (runs/14_release_1_2.rst); the cause was not traced.
 - Three mutants survive, with the reasons in doc/verification.rst; one of
   them (the write-back correction) is equivalent at every port.
 - The shift-mode hold stage still spends the crossings' func budget (run 09
