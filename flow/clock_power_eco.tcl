@@ -396,8 +396,8 @@ proc route_changes {round} {
   global changed_now pins_before touched_names out diodes start_master
   set block [ord::get_db_block]
   set nets [dict create]
-  foreach inst [lsort -unique $changed_now] {
-    set name [$inst getName]
+  foreach name [lsort -unique [lmap inst $changed_now {$inst getName}]] {
+    set inst [$block findInst $name]
     if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]} {
       continue
     }
@@ -415,9 +415,13 @@ proc route_changes {round} {
       dict set nets $name $net
     }
   }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  # Wires are destroyed in name order, because the router hands the freed wire ids out again last in,
+  # first out, and an order taken from the object handles follows their addresses, which change from
+  # run to run
+  foreach name [lsort [dict keys $nets]] {
+    set wire [[dict get $nets $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
   puts "clock_power_eco: round $round, nets rerouted: [dict size $nets]"
