@@ -232,12 +232,13 @@ while the FIFO restarts after a reset.
 
 Either domain's reset restarts the FIFO empty. The clk_sys side makes the
 request after its own reset ends, or at its next slot boundary after it has
-seen a clk_adc reset. The request is held until the clk_adc side answers,
-so a reset of any length from the minimum up is seen. The clk_adc side
-answers at an epoch boundary, so an epoch's lanes are never split, clears
-its write pointer, and writes on from the next epoch. The clk_sys side reads
-nothing from the request until the answer. The first epoch written after the
-restart carries ``lost``.
+seen a clk_adc reset. When clk_sys was stopped for the whole clk_adc reset,
+that is the first slot boundary after clk_sys runs again. The request is
+held until the clk_adc side answers, so a reset of any length from the
+minimum up is seen. The clk_adc side answers at an epoch boundary, so an
+epoch's lanes are never split, clears its write pointer, and writes on from
+the next epoch. The clk_sys side reads nothing from the request until the
+answer. The first epoch written after the restart carries ``lost``.
 
 Moving-average sections
 -----------------------
@@ -674,7 +675,9 @@ Resets
 Each reset is asserted asynchronously and released through its domain's
 synchronizer, two clock edges after the pin rises. Every reset must be held
 low for at least 8 clk_reg cycles (320 ns). The resets may be asserted in any
-order and may overlap.
+order and may overlap. An rst_adc_n of at least this length is seen on the
+clk_sys side whether clk_sys runs during it, runs for part of it or is
+stopped throughout.
 
 .. list-table::
    :header-rows: 1
