@@ -247,6 +247,71 @@ $(POWER_BUILD)/final.gds: $(POWER_STAMPS)/gds
 	  scripts/flow/gds.sh > $(POWER_BUILD)/gds_stream.log 2>&1
 
 # ------------------------------------------------------------------------------
+# Release 1.3: spare cells in release 1.2's layout, and the clk_adc reset fixes in metal only
+# ------------------------------------------------------------------------------
+# The spare-cell stage places the groups of doc/plan.rst (Spare cells) into fill space and routes
+# their tie nets; its database is release 1.3's base layers.
+SPARE_BUILD := build/spare
+SPARE_STAMPS := $(SPARE_BUILD)/stamps
+
+.PHONY: spare-cells spare-gds
+$(SPARE_STAMPS)/spare: $(POWER_BUILD)/final.odb FORCE
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" build/power_eco/final.odb build/power_eco/final.def flow/spare_cells.tcl \
+	  flow/spare_list.tcl flow/eco_procs.tcl flow/corners.tcl flow/settings.tcl flow/routed_slack.tcl flow/slack_report.tcl \
+	  scripts/def_net_changes.py constraints/hpd_common.sdc constraints/hpd_func.sdc constraints/hpd_shift.sdc \
+	  $(KIT_VIEWS) $(FAST_VIEWS)
+spare-cells: $(SPARE_BUILD)/final.odb
+$(SPARE_BUILD)/final.odb: $(SPARE_STAMPS)/spare
+	mkdir -p $(SPARE_BUILD)/reports
+	SPARE_FROM=$(POWER_BUILD) SPARE_BUILD=$(SPARE_BUILD) /usr/bin/time -f "spare_cells %e s" -o $(SPARE_BUILD)/reports/spare_cells.time \
+	  $(OPENROAD) flow/spare_cells.tcl > $(SPARE_BUILD)/spare_cells.log 2>&1
+	python3 scripts/def_net_changes.py $(POWER_BUILD)/final.def $(SPARE_BUILD)/final.def $(SPARE_BUILD)/reports/spare_routing.rpt
+	SPARE_DB=$(SPARE_BUILD)/final.odb SPARE_LIST=$(SPARE_BUILD)/spare_list.txt SPARE_REACH=$(SPARE_BUILD)/reports/spare_reach.rpt \
+	  $(OPENROAD) flow/spare_list.tcl > $(SPARE_BUILD)/spare_list.log 2>&1
+	for mode in func shift; do \
+	  SLACK_DB=$(SPARE_BUILD)/final.odb SLACK_SPEF=$(SPARE_BUILD)/final SLACK_MODE=$$mode \
+	    SLACK_OUT=$(SPARE_BUILD)/reports/spare_slack_$$mode.rpt $(OPENROAD) flow/routed_slack.tcl \
+	    > $(SPARE_BUILD)/slack_$$mode.log 2>&1 || exit 1; \
+	done
+
+$(SPARE_STAMPS)/gds: $(SPARE_BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(SPARE_BUILD)/final.def scripts/flow/gds.sh $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+spare-gds: $(SPARE_BUILD)/final.gds
+$(SPARE_BUILD)/final.gds: $(SPARE_STAMPS)/gds
+	FLOW_BUILD=$(CURDIR)/$(SPARE_BUILD) /usr/bin/time -f "gds %e s" -o $(SPARE_BUILD)/reports/gds.time \
+	  scripts/flow/gds.sh > $(SPARE_BUILD)/gds_stream.log 2>&1
+
+# The reset fixes' RTL and testbench patches on top of release 1.1's, in a copy in build/metal_eco/src,
+# and their synthesis with release 1.0's settings, for sign-off's bench and equivalence
+METAL_BUILD := build/metal_eco
+METAL_STAMPS := $(METAL_BUILD)/stamps
+METAL_PATCHES := eco/rtl.patch eco/tb.patch eco/rtl_reset.patch eco/tb_reset.patch
+
+.PHONY: metal-src metal-synth
+$(METAL_STAMPS)/src: $(ECO_SOURCES) $(METAL_PATCHES) FORCE
+	@$(STAMP) $@ $(ECO_SOURCES) $(METAL_PATCHES)
+metal-src: $(METAL_BUILD)/src/done
+$(METAL_BUILD)/src/done: $(METAL_STAMPS)/src
+	rm -rf $(METAL_BUILD)/src
+	mkdir -p $(METAL_BUILD)/src
+	cp -r rtl tb $(METAL_BUILD)/src/
+	for patch in $(METAL_PATCHES); do patch -d $(METAL_BUILD)/src -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	cp $< $@
+
+$(METAL_STAMPS)/synth: $(METAL_BUILD)/src/done flow/config.mk constraints/hpd_common.sdc FORCE
+	@$(STAMP) $@ --text "$(YOSYS_VERSION)" $(METAL_BUILD)/src/done flow/config.mk constraints/hpd_common.sdc $(KIT_VIEWS)
+metal-synth: $(METAL_BUILD)/synth.v
+$(METAL_BUILD)/synth.v: $(METAL_STAMPS)/synth
+	mkdir -p $(METAL_BUILD)/reports
+	TMPDIR=/tmp /usr/bin/time -f "synth %e s" -o $(METAL_BUILD)/reports/synth.time \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(METAL_BUILD)/orfs NUM_CORES=$(NUM_CORES) \
+	  VERILOG_FILES="$$(ls $(CURDIR)/$(METAL_BUILD)/src/rtl/*.sv | sort | tr '\n' ' ')" \
+	  do-yosys-canonicalize do-yosys > $(METAL_BUILD)/synth.log 2>&1
+	cp $(METAL_BUILD)/orfs/reports/ihp-sg13g2/hpd/base/synth_stat.txt $(METAL_BUILD)/reports/synth_stat.txt
+	cp $(METAL_BUILD)/orfs/results/ihp-sg13g2/hpd/base/1_2_yosys.v $@
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 # GDS, LEF, Liberty at both corners, netlists, SPEF, SDC of each mode and the pin order

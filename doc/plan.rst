@@ -989,3 +989,90 @@ changed size or was removed. ``make eco-logic`` writes the patched netlist
 without layout, which the equivalence check's bad-patch cases use
 (``tests/cases/eco_patch_swapped.tcl`` and
 ``tests/cases/eco_patch_dropped.tcl``).
+
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 places spare cells into the fill space of release 1.2's routed
+layout, so that a fix found after the base masks are made can be a change of
+metal only. The spare-cell database is release 1.3's base layers, and later
+stages may change only connections.
+
+Each group holds the cells below, placed together around one grid point.
+The registers are of the one kind that every domain uses, and the other
+cells cover the two-input functions, an inversion, a select, a buffer for a
+longer wire and a hold delay. Every input of a group is held by the group's
+own tie cells, so a rewired input can take either constant without a new
+tie cell. The registers' resets are held high and every other input is held
+low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Kit cell
+     - Per group
+   * - register with reset and scan
+     - sg13g2_sdfrbpq_1
+     - 2
+   * - NAND2, NOR2, AND2, OR2
+     - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_and2_1, sg13g2_or2_1
+     - 1 each
+   * - inverter, MUX2, XOR2
+     - sg13g2_inv_1, sg13g2_mux2_1, sg13g2_xor2_1
+     - 1 each
+   * - buffer, hold delay
+     - sg13g2_buf_2, sg13g2_dlygate4sd3_1
+     - 1 each
+   * - tie-high, tie-low
+     - sg13g2_tiehi, sg13g2_tielo
+     - 1 each
+
+A group has 11 logic cells and 2 tie cells. The count follows from the
+block's own ECO history and the usual share. Release 1.1's patch took 15
+cells, two of them registers, of about eight kinds. Mapped onto groups, a
+patch of that size takes its registers from one group and its gates from
+about four neighbouring groups, because each group has one gate of each
+kind. A spare share of about 2% of the logic cells is usual for a block of
+this size. Sign-off counts 38,681 logic cells in release 1.2, so 2% is 774
+cells, which is 70 groups. That gives 770 spare logic cells (1.99%) and 140
+tie cells, 910 cells in all. Spare cells are counted apart from the design's
+cells in every table of this project.
+
+The groups stand on a grid of 10 columns by 7 rows over the core, one group
+at the middle of each grid cell, so the pitch is 183.0 um east to west and
+163.1 um south to north. A grid point inside a macro's keep-out (the macro
+and its 10.08 by 7.56 um halo) moves to that macro's pin edge, one halo
+outside it, at the same x. The SRAM pins face the logic, so the moved points
+land where the capture and write logic of each SRAM sits. Of the 70 points,
+14 move to the north edges of the dump SRAMs and the middle row's SRAMs, and
+8 to the south edges of the history SRAMs. The rest stay where the grid puts them,
+which gives every unit's region groups, the clk_adc band in the south among
+them. Each cell of a group goes into the run of abutting fill cells nearest
+its grid point that is wide enough, so the groups do not depend on where
+a fix will be needed.
+
+The reach is the greatest distance from any register to the nearest complete
+group. On the grid alone it is about half a pitch in each direction, 173 um
+Manhattan in the middle of the core, and more where a macro's corner pushes
+registers away from the points. ``flow/spare_list.tcl`` measures it on the
+spare-cell database of run 15: 231.8 um, from a clk_adc register of the
+register bridge (``u_bridge_adc.rdata[4]``) to group ``spare_2_1``. With the
+flow's wire RC at sign-off's slow scaling (Wire estimates), a distributed
+wire of that length has an Elmore delay of 0.5 R C L^2 = 0.016 ns, 0.23% of
+the clk_sys period of 7 ns. A fix that must reach two pitches away costs
+about four times that, still below 0.1 ns.
+
+Spare registers keep their clock pins tied low, so the clock trees, their
+loads and the clock power do not change, and they stay out of the scan
+chains until a fix uses them. A register that a fix uses takes its clock from
+a nearby leaf net of its domain and joins a scan chain of that domain in
+metal.
+
+``flow/spare_cells.tcl`` places the groups on release 1.2's final database,
+connects the tie nets, routes them incrementally and puts fill back. No cell
+of release 1.2 moves, changes size or is removed. The detailed router may
+move neighbouring wires around the tie nets, and those nets are counted
+against release 1.2's DEF. ``flow/spare_list.tcl`` writes the spare list
+for the hand-off (``handoff/hpd_spares.txt``): name, kind, place, the
+nearest register's clock domain, and free or used.
