@@ -311,20 +311,64 @@ $(METAL_BUILD)/synth.v: $(METAL_STAMPS)/synth
 	cp $(METAL_BUILD)/orfs/reports/ihp-sg13g2/hpd/base/synth_stat.txt $(METAL_BUILD)/reports/synth_stat.txt
 	cp $(METAL_BUILD)/orfs/results/ihp-sg13g2/hpd/base/1_2_yosys.v $@
 
+# The patch list eco/metal_patch.tcl on the nearest free spares of the spare-cell database, connections
+# only (flow/metal_eco.tcl). The changed nets are routed on Metal2 and Metal3 with every other net held
+# (flow/held_route.py), and scripts/def_splice.py cuts the pins that nets leave and splices the new
+# routing into the DEF that the last step reads.
+METAL_HELD := HELD_LAYERS=Metal2-Metal3 HELD_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15"
+
+.PHONY: metal-eco metal-gds
+$(METAL_STAMPS)/metal_eco: $(SPARE_BUILD)/final.odb FORCE
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" build/spare/final.odb build/spare/final.def eco/metal_patch.tcl \
+	  flow/metal_eco.tcl flow/held_route.py scripts/def_splice.py flow/spare_list.tcl flow/corners.tcl flow/settings.tcl \
+	  flow/routed_slack.tcl flow/slack_report.tcl scripts/def_net_changes.py constraints/hpd_common.sdc \
+	  constraints/hpd_func.sdc constraints/hpd_shift.sdc $(KIT_VIEWS) $(FAST_VIEWS)
+metal-eco: $(METAL_BUILD)/final.odb
+$(METAL_BUILD)/final.odb: $(METAL_STAMPS)/metal_eco
+	mkdir -p $(METAL_BUILD)/reports
+	METAL_STEP=patch METAL_FROM=$(SPARE_BUILD) METAL_BUILD=$(METAL_BUILD) METAL_PATCH=eco/metal_patch.tcl \
+	  $(OPENROAD) flow/metal_eco.tcl > $(METAL_BUILD)/metal_patch.log 2>&1
+	python3 scripts/def_splice.py cut $(METAL_BUILD)/patched.def $(METAL_BUILD)/cuts.txt $(METAL_BUILD)/base.def
+	python3 scripts/def_splice.py branch $(METAL_BUILD)/base.def $(METAL_BUILD)/branches.txt $(METAL_BUILD)/scratch_in.def
+	cut -d ' ' -f 1 $(METAL_BUILD)/branches.txt | cat - $(METAL_BUILD)/route_nets.txt > $(METAL_BUILD)/held_nets.txt
+	HELD_IN=$(METAL_BUILD)/scratch_in.def HELD_NETS=$(METAL_BUILD)/held_nets.txt HELD_OPEN=$(METAL_BUILD)/empty.txt \
+	  HELD_ANCHORS=$(METAL_BUILD)/anchors.txt HELD_OUT=$(METAL_BUILD)/scratch_out.def \
+	  HELD_REPORT=$(METAL_BUILD)/reports/metal_drc.rpt $(METAL_HELD) \
+	  /usr/bin/time -f "held_route %e s" -o $(METAL_BUILD)/reports/held_route.time \
+	  openroad -python -no_splash -exit -threads $(NUM_CORES) flow/held_route.py > $(METAL_BUILD)/held_route.log 2>&1
+	python3 scripts/def_splice.py splice $(METAL_BUILD)/base.def $(METAL_BUILD)/scratch_out.def \
+	  $(METAL_BUILD)/route_nets.txt $(METAL_BUILD)/branches.txt $(METAL_BUILD)/spliced.def
+	METAL_STEP=finish METAL_BUILD=$(METAL_BUILD) $(OPENROAD) flow/metal_eco.tcl > $(METAL_BUILD)/metal_finish.log 2>&1
+	python3 scripts/def_net_changes.py $(SPARE_BUILD)/final.def $(METAL_BUILD)/final.def $(METAL_BUILD)/reports/metal_routing.rpt
+	SPARE_DB=$(METAL_BUILD)/final.odb SPARE_LIST=$(METAL_BUILD)/spare_list.txt SPARE_REACH=$(METAL_BUILD)/reports/spare_reach.rpt \
+	  $(OPENROAD) flow/spare_list.tcl > $(METAL_BUILD)/spare_list.log 2>&1
+	for mode in func shift capture; do \
+	  SLACK_DB=$(METAL_BUILD)/final.odb SLACK_SPEF=$(METAL_BUILD)/final SLACK_MODE=$$mode \
+	    SLACK_OUT=$(METAL_BUILD)/reports/metal_slack_$$mode.rpt $(OPENROAD) flow/routed_slack.tcl \
+	    > $(METAL_BUILD)/slack_$$mode.log 2>&1 || exit 1; \
+	done
+
+$(METAL_STAMPS)/gds: $(METAL_BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(METAL_BUILD)/final.def scripts/flow/gds.sh $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+metal-gds: $(METAL_BUILD)/final.gds
+$(METAL_BUILD)/final.gds: $(METAL_STAMPS)/gds
+	FLOW_BUILD=$(CURDIR)/$(METAL_BUILD) /usr/bin/time -f "gds %e s" -o $(METAL_BUILD)/reports/gds.time \
+	  scripts/flow/gds.sh > $(METAL_BUILD)/gds_stream.log 2>&1
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 # GDS, LEF, Liberty at both corners, netlists, SPEF, SDC of each mode and the pin order
 # from the final database, then the checks of the views after their rejected bad inputs
-# of the release, which is release 1.2's database after the clock-tree power recovery (RELEASE_BUILD).
+# of the release, which is release 1.3's database after the metal-only ECO (RELEASE_BUILD).
 HANDOFF_OUT := build/handoff
-RELEASE_BUILD := $(CURDIR)/$(POWER_BUILD)
+RELEASE_BUILD := $(CURDIR)/$(METAL_BUILD)
 
 .PHONY: handoff handoff-views
 handoff: handoff-views
 	HANDOFF_FROM=$(RELEASE_BUILD) HANDOFF_OUT=$(HANDOFF_OUT) tests/handoff/check_views.sh
 
-handoff-views: $(POWER_BUILD)/final.odb $(POWER_BUILD)/final.gds
+handoff-views: $(METAL_BUILD)/final.odb $(METAL_BUILD)/final.gds
 	HANDOFF_FROM=$(RELEASE_BUILD) HANDOFF_OUT=$(HANDOFF_OUT) flow/handoff/views.sh
 
 # ------------------------------------------------------------------------------
@@ -340,29 +384,29 @@ ci-place:
 # Reference model's unit tests, the committed cases against a fresh model run,
 # and the sign-off's function checks on the RTL and the testbench
 .PHONY: ci-function
-ci-function: $(ECO_BUILD)/src/done
+ci-function: $(METAL_BUILD)/src/done
 	mkdir -p build
 	python3 -m pytest -q model
 	python3 model/gen_cases.py --check tests/cases/workload tests/cases/acquire tests/cases/long32
 	! python3 model/gen_cases.py --check tests/cases/bad_record > build/model_bad_case.log 2>&1
-	signoff run signoff/hpd_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/hpd_metal.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 # Four-state reset simulation with the kit cell and SRAM models, and its rejected bad input
 .PHONY: sim-reset sim-reset-netlist
-# on release 1.1's RTL, and its synthesis
-sim-reset: export DESIGN_JSON = eco/design.json
-sim-reset: $(ECO_BUILD)/src/done
+# on release 1.3's RTL, and its synthesis
+sim-reset: export DESIGN_JSON = eco/design_reset.json
+sim-reset: $(METAL_BUILD)/src/done
 	tests/sim/reset_four_state.sh
 	tests/sim/reset_four_state.sh --expect-fail tests/cases/reset_partial.args
 
-sim-reset-netlist: $(ECO_BUILD)/synth.v
-	tests/sim/reset_four_state.sh --netlist $(ECO_BUILD)/synth.v
+sim-reset-netlist: $(METAL_BUILD)/synth.v
+	tests/sim/reset_four_state.sh --netlist $(METAL_BUILD)/synth.v
 
 # Each clock controller's synthesized netlist in Icarus (design review R7, R8),
 # and its two bad inputs, each of which must fail on its own check
 .PHONY: sim-occ
-sim-occ: export OCC_NETLIST = $(ECO_BUILD)/synth.v
-sim-occ: $(ECO_BUILD)/synth.v
+sim-occ: export OCC_NETLIST = $(METAL_BUILD)/synth.v
+sim-occ: $(METAL_BUILD)/synth.v
 	mkdir -p build/sim_occ
 	tests/sim/occ_netlist.sh
 	! tests/sim/occ_netlist.sh tests/cases/occ_gate_test_enable.ys > build/sim_occ/occ_gate_test_enable.log 2>&1
@@ -377,7 +421,7 @@ sim-occ-final: export FINAL_NETLIST = $(RELEASE_BUILD)/final.v
 sim-occ-final: export FINAL_ODB = $(RELEASE_BUILD)/final.odb
 sim-occ-final: export FINAL_SPEF_SLOW = $(RELEASE_BUILD)/final_slow.spef
 sim-occ-final: export FINAL_SPEF_FAST = $(RELEASE_BUILD)/final_fast.spef
-sim-occ-final: $(POWER_BUILD)/final.odb
+sim-occ-final: $(METAL_BUILD)/final.odb
 	mkdir -p build/sim_occ_final
 	! tests/sim/occ_sdf.sh slow tests/cases/occ_sdf_gate_slow_rise.sdf > build/sim_occ_final/occ_sdf_gate_slow_rise.log 2>&1
 	grep -q '^FAIL .*capture clk_sys: clk_sys output has .* short high' build/sim_occ_final/occ_sdf_gate_slow_rise.log
@@ -413,31 +457,32 @@ endef
 .PHONY: clock-report clock-report-routed
 clock-report: $(FLOW_BUILD)/cts.odb
 	$(call clock_report,$<,,$(CLOCK_REPORT)/cts)
-clock-report-routed: $(POWER_BUILD)/final.odb
+clock-report-routed: $(METAL_BUILD)/final.odb
 	$(call clock_report,$<,$(RELEASE_BUILD)/final,$(CLOCK_REPORT)/final)
 
 # Cells of each stage by kind, for the run record
 .PHONY: cell-report
-cell-report: $(FLOW_BUILD)/final.odb $(ECO_BUILD)/final.odb $(POWER_BUILD)/final.odb
-	BREAKDOWN_STAGES="floorplan scan place cts grt hold route eco1 eco2 final func_eco=$(CURDIR)/$(ECO_BUILD)/final.odb power_eco=$(RELEASE_BUILD)/final.odb" \
+cell-report: $(FLOW_BUILD)/final.odb $(ECO_BUILD)/final.odb $(POWER_BUILD)/final.odb $(SPARE_BUILD)/final.odb $(METAL_BUILD)/final.odb
+	BREAKDOWN_STAGES="floorplan scan place cts grt hold route eco1 eco2 final func_eco=$(CURDIR)/$(ECO_BUILD)/final.odb power_eco=$(CURDIR)/$(POWER_BUILD)/final.odb spare=$(CURDIR)/$(SPARE_BUILD)/final.odb metal_eco=$(RELEASE_BUILD)/final.odb" \
 	  BREAKDOWN_REPORT=$(FLOW_BUILD)/reports/cell_breakdown.rpt $(OPENROAD) flow/cell_breakdown.tcl > $(FLOW_BUILD)/cell_breakdown.log 2>&1
 	cat $(FLOW_BUILD)/reports/cell_breakdown.rpt
 
 # Placement by unit and the routed clock trees, as small pictures for the run records
 .PHONY: pictures
-pictures: $(POWER_BUILD)/final.odb
+pictures: $(METAL_BUILD)/final.odb
 	mkdir -p build/pictures
 	openroad -python -no_splash -exit -threads 4 scripts/layout_pictures.py $(RELEASE_BUILD)/final.odb build/pictures
 
 # Scan shift through every chain of the routed netlist, after its rejected bad input
 .PHONY: sim-scan
-sim-scan: $(POWER_BUILD)/final.odb
+sim-scan: $(METAL_BUILD)/final.odb
 	tests/sim/scan_shift.sh $(RELEASE_BUILD)/final.v --expect-fail tests/cases/scan_chain_broken.ys
 	tests/sim/scan_shift.sh $(RELEASE_BUILD)/final.v
 
 # The whole block to GDS, the sign-off command and the project's own checks. Hours; not part of CI.
 .PHONY: signoff
-signoff: $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.gds $(POWER_BUILD)/final.gds $(ECO_BUILD)/synth.v
+signoff: $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.gds $(POWER_BUILD)/final.gds $(SPARE_BUILD)/final.gds \
+  $(METAL_BUILD)/final.gds $(ECO_BUILD)/synth.v $(METAL_BUILD)/synth.v
 	scripts/signoff.sh
 
 # ------------------------------------------------------------------------------

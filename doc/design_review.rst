@@ -368,6 +368,113 @@ fault in the change.
      - The Combiner section gives the rule the combiner applies, and the model follows it. The epoch is tracked and marked filling, and the epochs after it acquire.
      - ``test=ecc`` (the double-error record is not an acquisition, refill after it), model test ``test_filling_later_lane_waits_for_the_next_epoch``
 
+Review of the release 1.3 reset fixes
+-------------------------------------
+
+Release 1.3 changes the dump reader twice (eco/rtl_reset.patch, applied after
+eco/rtl.patch). The flop ``adc_reset_seen_n`` is cleared by rst_adc_n unless
+``test_mode`` is high, is set again by the next clk_sys edge, and drives the
+reader's reset synchronizer in place of the pin, so that an rst_adc_n inside a
+clk_sys stop is seen (E4). The register ``slot_mark`` takes ``refill_mark``
+while the reader is idle and marks every lane of the slot, so that a third
+rst_adc_n during the slot's reads no longer ends the mark mid-slot (E2). The
+review was given the requirements, the interface specification (Dump FIFO,
+Resets), the plan (Crossings, Scan, Spare cells), the integration notes
+(Resets), the change with the unchanged writer, and its two testbench runs.
+It also read the metal stage's patch list for the scan connections.
+
+The changed reader and release 1.1's reader ran side by side in a standalone
+Verilator simulation, each with its own writer and dump memories, in 200 runs
+of 200 scenarios with random clock phases (about 714,000 epochs in all). The
+scenarios were:
+
+- each reset alone and both together with clk_sys running, at exactly 320 ns
+  and up to 7 us,
+- rst_adc_n with clk_sys stopped across the whole reset, across its start
+  only, across its end only and inside it,
+- rst_sys_n and both resets with clk_sys stopped,
+- the double reset of E1, alone and with a third rst_adc_n aimed at the first
+  slot's reads (545 of them seen by the reader during those reads),
+- pulses of 0.3 to 6.9 ns on either reset pin,
+- clk_sys stopped or ``out_ready`` held low just after a restart,
+- runs of five random resets, with random stalls of ``out_ready`` throughout
+  every scenario.
+
+Every slot was checked to be whole, in epoch order and marked alike on every
+lane. The first slot after every clk_adc reset had to carry restart and lost,
+no other slot could carry restart except the first after rst_sys_n (E3), no
+epoch from before an rst_sys_n could follow it, and a fresh slot had to come
+within the 14 quiet epochs that end every scenario. The change failed only as
+D1 below (4,237 slots). No reset was missed, restarts never outnumbered
+resets in any kind of scenario, and no slot was marked on some lanes only.
+One more report, in both readers alike, came from an rst_sys_n that fell in
+the same time step as a clk_sys edge, which is a race of the standalone
+testbench. Release 1.1's reader stopped for good after all 2,426 resets
+inside a stop, missed 1,732 of 2,375 short pulses and 21 of the resets whose
+stop covered only their start or only their end, and split or dropped the
+mark in 57 of the third-reset scenarios.
+
+The top-level testbench's 14 runs pass with seed 1 on the patched copy, and
+``test=reset_adc_stop`` and ``test=reset_adc_third`` fail with release 1.1's
+reader put back, so they reach E4 and E2. A scratch run of the same
+testbench stopped clk_sys for three epochs at 20 times from 0 to 665 ns after
+a 320 ns rst_adc_n, and gave 15 filling records instead of 14 in 19 of them.
+With the fix given for D1 that run and the 14 runs pass, and so does the
+standalone simulation. Directed simulations in Verilator and Icarus covered
+test mode, and an Icarus four-state run covered rst_sys_n alone at power-up
+with clk_sys stopped. Metastability, the timing constraints and scan were
+reasoned through only. None of these simulations is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A backlog behind the first slot after a FIFO restart, for example clk_sys stopped for more than an epoch just after the restart request, or ``out_ready`` held low. ``refill_pending`` clears in the first idle cycle after that slot, and ``slot_mark`` loads the old ``refill_mark`` in the same cycle, which issues the waiting slot's first read. So every lane of the second slot is marked restart too. The sections refill every lane again, and the refill takes one epoch more (15 filling records instead of 14 with the workload case). The records stay marked filling. Release 1.1's reader does not do this.
+     - minor
+     - Fixed in the change as released. ``refill_mark`` takes ``!read_gray[0]``, so only the slot read at pointer 0 is marked. In spare cells the mark is a NAND2 of ``refill_pending`` and ``restart_quiet`` and a NOR2 of that with ``read_gray[0]``.
+     - ``test=reset_adc``, its backlog sweep (``+test=reset_adc_backlog`` alone): fails on the change without the fix, passes with it, and passes on release 1.1's reader
+   * - D2
+     - The plan's Crossings table still gives the rst_adc_n path into clk_sys as a plain two-flop synchronizer, although from release 1.3 on the pin clears a clk_sys flop ahead of it.
+     - minor (text)
+     - The row now gives the flop ahead of the synchronizer and the test-mode hold-off.
+     - ``test=reset_adc``, its first sweep (``+test=reset_adc_stop`` alone), which stops clk_sys across every rst_adc_n
+   * - D3
+     - Reset removal of ``adc_reset_seen_n``. rst_adc_n rises with no relation to clk_sys, so the flop can go metastable as its clear releases. The synchronizer's two stages follow it, and the clear asserts without a clock.
+     - none
+     - None needed. The reset pins' 7.0 ns bound and hold exception in func apply to the new clear as they stand, and in shift and capture the case analysis of ``test_mode`` holds the clear off. The crossing check will list rst_adc_n into a clk_sys flop that is not a synchronizer's first stage, and that entry needs its written reason.
+     - Open (sign-off of the metal stage, crossings and timing, has not run)
+   * - D4
+     - rst_adc_n with clk_sys stopped across the whole reset, its start only, its end only or inside it, from 320 ns to 7 us, alone, with rst_sys_n, and as a third reset during a refill. Every reset was seen, and the first slot after its restart was marked on every lane.
+     - none
+     - None needed.
+     - ``test=reset_adc_stop`` (whole stop), ``test=reset_adc`` (end only) and ``test=reset_adc_third``. A stop that ends inside the reset is Open (standalone simulation only).
+   * - D5
+     - rst_adc_n pulses shorter than a clk_sys cycle, with clk_sys running or stopped. These are below the minimum length, but the flop takes every one and the synchronizer output goes low for one cycle, so the FIFO restarts once.
+     - none
+     - None needed.
+     - Open (below the specification's minimum, so no bench run)
+   * - D6
+     - Shift and capture. ``test_mode`` holds the clear off, so the flop is a plain scan flop with D tied high, and the tester's rst_adc_n reaches no clk_sys flop (in release 1.1 it entered the clk_sys synchronizer in capture). Leaving test mode with rst_adc_n low clears the flop at once. The clear and the OR input from rst_adc_n cannot be tested in test mode, as with the reset synchronizers.
+     - none
+     - None needed.
+     - ``test=regs`` (capture shots, then function mode again)
+   * - D7
+     - Scan of the two new flops. The metal patch puts ``adc_reset_seen_n`` just ahead of the synchronizer's first stage and ``slot_mark`` just ahead of ``refill_pending`` in their chains, so each of those clk_sys chains grows by one, after release 1.1 had already added two clk_sys flops. The shift simulation fails when chain lengths within a domain differ by more than one.
+     - none
+     - To be checked on the metal stage's netlist. If lengths then differ by more than one, a new flop moves to a shorter clk_sys chain.
+     - Open (``make sim-scan`` has not run on the metal stage)
+   * - D8
+     - rst_sys_n alone at power-up. The new flop has no clk_sys reset and is unknown until the first clk_sys edge, which sets it while the reader's synchronizer is still held in reset, so no reader output is unknown after the reset.
+     - none
+     - None needed.
+     - Open (the own four-state simulation has not run on release 1.3's netlist)
+
 Review of the release 1.2 clock-tree power recovery
 ---------------------------------------------------
 

@@ -597,11 +597,13 @@ given in the interface specification, section Resets.
 In shift and capture each domain's reset comes straight from its pin, and
 the tester changes a reset only while every clock is stopped.
 
-clk_sys must run for at least four cycles while ``rst_adc_n`` is low, or
-``rst_sys_n`` must be asserted with it. An rst_adc_n that lies wholly inside
-a clk_sys stop is never seen on the clk_sys side, so the dump FIFO does not
-restart, and no record comes out until the next rst_sys_n (design review,
-E4; not fixed in release 1.1).
+From release 1.3 on, an rst_adc_n is seen on the clk_sys side whether or not
+clk_sys runs during it, so the chip may stop clk_sys across a clk_adc reset
+(``test=reset_adc_stop``). Releases 1.0 to 1.2 need clk_sys to run for at
+least four cycles while ``rst_adc_n`` is low, or ``rst_sys_n`` to be
+asserted with it, because there an rst_adc_n that lies wholly inside a
+clk_sys stop is never seen and no record comes out until the next rst_sys_n
+(design review, E4).
 
 In release 1.0 the first record after a restart of a locked combiner (after
 rst_adc_n, at ``NCO_START`` or after a write of a section length) is marked

@@ -157,7 +157,7 @@ Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most
      - asynchronous assertion, synchronized release, bypassed to the pin in test_mode
    * - rst_adc_n pin
      - clk_sys
-     - two-flop synchronizer, latched by the dump reader, which restarts the FIFO at a slot boundary
+     - two-flop synchronizer, latched by the dump reader, which restarts the FIFO at a slot boundary; from release 1.3 the pin clears a clk_sys flop ahead of the synchronizer (``adc_reset_seen_n``, D tied high, set again by the next clk_sys edge), so a reset inside a clk_sys stop is held, and test_mode holds that clear off
    * - rst_sys_n pin
      - clk_adc
      - two-flop synchronizer; the dump writer holds its copy of the read pointer until the restart is answered, so the pointer's jump to zero is never read as free slots
@@ -1076,3 +1076,50 @@ move neighbouring wires around the tie nets, and those nets are counted
 against release 1.2's DEF. ``flow/spare_list.tcl`` writes the spare list
 for the hand-off (``handoff/hpd_spares.txt``): name, kind, place, the
 nearest register's clock domain, and free or used.
+
+Release 1.3 metal-only ECO
+--------------------------
+
+Release 1.3 makes the dump reader's two reset fixes (doc/design_review.rst,
+E4 and E2) on the spare cells of the base layers, so only metal and via masks
+change. The RTL change is ``eco/rtl_reset.patch``, applied after release
+1.1's patch, and its testbench runs are in ``eco/tb_reset.patch``. The patch
+list (``eco/metal_patch.tcl``) is written by hand from the RTL change in the
+spare group's cells. ``flow/metal_eco.tcl`` maps each patch cell onto the
+free spare of its kind nearest the cells that it connects to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch cell
+     - Spare
+     - Function
+   * - ``adc_reset_clear``
+     - or2
+     - rst_adc_n (the port buffer's net) or test_mode, the asynchronous clear of ``adc_reset_seen_n``
+   * - ``adc_reset_seen``
+     - flop
+     - D high from its group's tie cell, clocked by the synchronizer's clk_sys leaf, in place of the pin at ``u_adc_reset_sync``'s first stage and just ahead of it in its scan chain
+   * - ``refill_mark``
+     - and2
+     - ``refill_pending`` and ``eco_restart_quiet``, the release 1.1 mark
+   * - ``slot_mark_next``
+     - mux2
+     - the mark while ``state[0]`` (the one-hot IDLE bit) is high, else the held ``slot_mark``
+   * - ``slot_mark``
+     - flop
+     - on ``refill_pending``'s clock leaf, reset and scan enable, just ahead of it in its scan chain; it drives both AND inputs of ``eco_restart_mark``
+
+Only connections change. A spare's inputs leave its tie nets, its output
+drives a new net, and the old cells' pins that the fix moves leave their
+nets. The detailed router moves neighbouring wires around a changed net, so
+the changed nets are routed in a scratch session from the DEF in which every
+other net is a special net with its wires as fixed shapes
+(``flow/held_route.py``), on Metal2 and Metal3 only. Nets that the patch
+creates, and changed nets whose wires stay on Metal1 to Metal3, are routed
+again whole. A changed net with wires above Metal3 keeps them. It is cut back
+on Metal1 to Metal3 from the pins it leaves, and its new pins are joined to
+one of its old pins by a branch net, whose routing is then added to the net
+(``scripts/def_splice.py``). The last step reads the spliced DEF and writes
+the final database. Vias up to Metal4 and the Metal3 wires that they land on
+are never cut, so no mask above Via2 changes.

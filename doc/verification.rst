@@ -38,10 +38,14 @@ link bus exactly two edges behind and zero in reset, the register protocol
      - rst_sys_n alone in mid-traffic and inside a dump burst, a held bank read across it, an access in the first cycle after it, reset values, the case exact after the restart; then rst_sys_n five cycles before a record, inside the combiner's last lane step, with a ``HIST_CTRL`` freeze requested through it: the freeze applies at the first epoch, ``HIST_LAST`` reads 0 and history slot 0 holds what it held before the reset
    * - ``test=reset_adc``
      - rst_adc_n alone: lost and filling on the first new record, the refill length, no replayed record, intervals, ``ADC_EPOCH`` = 0 in the first cycle, shadows cleared; then a second rst_adc_n 30 ns after the first ends, while the FIFO restart request is unanswered, with clk_sys stopped from its middle until three epochs after it: the first record after carries lost, comes at least an epoch after clk_sys restarts, and the records after it are one epoch apart; in release 1.1's testbench (eco/tb.patch) also the refill after it: the first record filling and acquire, N1 + N2 - 2 filling records, every filling record acquire, then plain records, the clk_adc bank at reset values and the case exact from a new start
-   * - ``test=reset_adc_stop``
-     - rst_adc_n wholly inside a clk_sys stop, six times, and the only run with resets longer than 320 ns: 320 ns with clk_sys running again 100 ns after it, 320 ns with clk_sys stopped for three more epochs, 320 ns after a backlog of two epochs, then 700, 2,500 and 6,400 ns. After each the first record that carries lost comes within 8 epochs, at most 3 older records come before it, and it is filling and acquire and follows an epoch that ended after clk_sys restarted. The refill length and the intervals are checked, ``DUMP_LOST_COUNT`` counts every epoch that ended during the stop after the reset and at most 2 more, ``ADC_EPOCH`` is checked, and the case is exact from a new start
-   * - ``test=reset_adc_third``
-     - The double rst_adc_n of ``test=reset_adc``, clk_sys running again at sample 16 of the fourth epoch after it, so that this epoch is the first one written, and a third rst_adc_n 85 to 244 ns after that epoch's last sample in steps of 5.3 ns (31 trials). When that epoch gives a record, the record carries lost and its time, flags and history on every lane equal the case's first record, apart from overrange, which is taken from the pins. That holds whatever the samples, because section 1 fills and holds section 2 at zero. The first record after the third reset carries lost, filling and acquire, and the case is exact from a new start. Trials with and without that epoch's record must both occur, so that the sweep crosses the slot's reads
+   * - ``test=reset_adc``, continued in release 1.3 (``eco/tb_reset.patch``)
+     - After the checks above, the same run goes on with three sweeps, which also run alone as ``+test=reset_adc_stop``, ``+test=reset_adc_third`` and ``+test=reset_adc_backlog``. The bench keeps to 12 runs, so they share this one.
+
+       The first puts rst_adc_n wholly inside a clk_sys stop, six times, and has the only resets longer than 320 ns: 320 ns with clk_sys running again 100 ns after it, 320 ns with clk_sys stopped for three more epochs, 320 ns after a backlog of two epochs, then 700, 2,500 and 6,400 ns. After each the first record that carries lost comes within 8 epochs, at most 3 older records come before it, and it is filling and acquire and follows an epoch that ended after clk_sys restarted. The refill length and the intervals are checked, ``DUMP_LOST_COUNT`` counts every epoch that ended during the stop after the reset and at most 2 more, ``ADC_EPOCH`` is checked, and the case is exact from a new start.
+
+       The second repeats the double rst_adc_n of the run's first part, with clk_sys running again at sample 16 of the fourth epoch after it, so that this epoch is the first one written, and a third rst_adc_n 85 to 244 ns after that epoch's last sample in steps of 5.3 ns (31 trials). When that epoch gives a record, the record carries lost and its time, flags and history on every lane equal the case's first record, apart from overrange, which is taken from the pins. That holds whatever the samples, because section 1 fills and holds section 2 at zero. The first record after the third reset carries lost, filling and acquire, and the case is exact from a new start. Trials with and without that epoch's record must both occur, so that the sweep crosses the slot's reads.
+
+       The third asserts rst_adc_n with clk_sys running and stops clk_sys for three epochs 0 to 665 ns after it ends (20 trials), so that the first slots after the FIFO restart wait for the reader together. The refill after it must be exactly N1 + N2 - 2 filling records, so only the first slot is marked.
    * - ``test=reset_reg``
      - rst_reg_n alone: a write held across it, SCRATCH cleared, first-cycle access, records unchanged, both banks unchanged
    * - ``test=reset_min``

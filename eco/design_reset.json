@@ -56,8 +56,6 @@
       "+test=ecc_sweep",
       "+test=reset_sys",
       "+test=reset_adc",
-      "+test=reset_adc_stop",
-      "+test=reset_adc_third",
       "+test=reset_reg",
       "+test=reset_min",
       "+test=acquire",

@@ -72,13 +72,25 @@
      .sync_out(adc_running)
    );
  
-@@ -160,6 +180,17 @@
+@@ -146,7 +166,7 @@
+   // The reset synchronizer shows a clk_adc reset after a clk_sys reset too, where
+   // the mark changes nothing, because the sections restart every lane anyway.
+   assign restart_quiet = !restart_needed && !restart_req;
+-  assign refill_mark = refill_pending && restart_quiet;
++  assign refill_mark = refill_pending && restart_quiet && !read_gray[0];
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -160,6 +180,20 @@
      end
    end
  
 +  // The mark of a slot is taken in IDLE, up to the edge that issues its first
 +  // read. A clk_adc reset seen later, during the slot's reads, raises
-+  // restart_needed and would drop refill_mark for the slot's last lanes.
++  // restart_needed and would drop refill_mark for the slot's last lanes. The
++  // mark ends with read_gray[0], which rises as the first slot's last lane
++  // moves, because refill_pending clears only on the next edge, which can
++  // already issue a waiting second slot.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      slot_mark <= 1'b0;
@@ -90,7 +102,7 @@
    // slot sequence and restart handshake
    assign move = (state == HOLD) && (!out_valid || out_ready);
    assign read_count_next = read_count + 1'b1;
-@@ -269,7 +300,7 @@
+@@ -269,7 +303,7 @@
          out_last <= (lane == LAST_LANE);
          out_i <= capture_i[SAMPLE_BITS-1:0];
          out_q <= capture_q[SAMPLE_BITS-1:0];

@@ -1,6 +1,6 @@
 --- a/tb/hpd_tb.sv
 +++ b/tb/hpd_tb.sv
-@@ -1834,6 +1834,224 @@
+@@ -1834,6 +1834,271 @@
                         record_text(record_word[r])));
    endtask
  
@@ -94,12 +94,13 @@
 +                   value));
 +  endtask
 +
-+  task automatic run_reset_adc_stop();
++  task automatic run_reset_adc_stop(input bit fresh);
 +    int acquired;
 +    real lead [0:5] = '{100.0, 100.0, 1400.0, 300.0, 50.0, 2.0 * EPOCH_NS};
 +    real width [0:5] = '{RESET_NS, RESET_NS, RESET_NS, 700.0, 2500.0, 6400.0};
 +    real tail [0:5] = '{100.0, 3.0 * EPOCH_NS, 50.0, 400.0, 1000.0, 30.0};
-+    prologue("workload", acquired);
++    if (fresh)
++      prologue("workload", acquired);
 +    for (int i = 0; i < 6; i++) begin
 +      reset_in_sys_stop(lead[i], width[i], tail[i],
 +                        $sformatf("rst_adc_n of %0.0f ns, %0.0f ns into a clk_sys stop of %0.0f ns", width[i],
@@ -204,12 +205,13 @@
 +    wait_case_record(case_length1 + case_length2 + 1, what, index);
 +  endtask
 +
-+  task automatic run_reset_adc_third();
++  task automatic run_reset_adc_third(input bit fresh);
 +    int acquired;
 +    int recorded = 0;
 +    int trials = 0;
 +    bit slot_recorded;
-+    prologue("workload", acquired);
++    if (fresh)
++      prologue("workload", acquired);
 +    if (case_length1 < 2)
 +      fail("case workload needs N1 of at least 2");
 +    for (real offset = 85.0; offset < 245.0; offset += 5.3) begin
@@ -222,24 +224,80 @@
 +    note($sformatf("%0d trials, the slot recorded in %0d", trials, recorded));
 +  endtask
 +
++  // rst_adc_n with clk_sys running, then clk_sys stopped for three epochs shortly after it ends, so that the
++  // first slots after the FIFO restart wait for the reader together and only the first is marked
++  task automatic backlog_trial(input real gap_ns);
++    int stop_record;
++    int first;
++    string what = $sformatf("clk_sys stop %0.1f ns after rst_adc_n", gap_ns);
++    wait_record(record_count, 2.0 * EPOCH_NS, what);
++    port_acquire();
++    latency_check = 0;
++    stop_record = record_count;
++    @(negedge clk_reg);
++    move_off_edges(RESET_NS);
++    assert_resets(0, 1, 0);
++    #(RESET_NS);
++    release_resets();
++    #(gap_ns);
++    sys_clock_enable = 0;
++    #(3.0 * EPOCH_NS);
++    sys_clock_enable = 1;
++    port_release();
++    first = -1;
++    for (int n = 0; n < 12 && first < 0; n++) begin
++      wait_record(record_count, 2.0 * EPOCH_NS, what);
++      for (int r = stop_record; r < record_count && first < 0; r++)
++        if (record_word[r][LOST])
++          first = r;
++    end
++    if (first < 0) begin
++      fail($sformatf("%s: no record carries lost", what));
++      return;
++    end
++    check_refill(first, case_length1 + case_length2 - 2, case_length1 + case_length2 - 2, what);
++    restart_mapping();
++    latency_check = 1;
++    wait_record(record_count + 4, 8.0 * EPOCH_NS, what);
++  endtask
++
++  task automatic run_reset_adc_backlog(input bit fresh);
++    int acquired;
++    if (fresh)
++      prologue("workload", acquired);
++    for (real gap = 0.0; gap < 700.0; gap += 35.0)
++      backlog_trial(gap);
++  endtask
++
    task automatic run_reset_reg();
      int acquired;
      int index;
-@@ -2614,6 +2832,8 @@
+@@ -2613,7 +2878,10 @@
+       "ecc": set_run(3943, 250.0);
        "ecc_sweep": set_run(5563, 300.0);
        "reset_sys": set_run(5119, 250.0);
-       "reset_adc": set_run(6377, 250.0);
+-      "reset_adc": set_run(6377, 250.0);
++      "reset_adc": set_run(6377, 2000.0);
 +      "reset_adc_stop": set_run(3299, 400.0);
 +      "reset_adc_third": set_run(7057, 900.0);
++      "reset_adc_backlog": set_run(4931, 500.0);
        "reset_reg": set_run(7731, 200.0);
        "reset_min": set_run(8189, 300.0);
        "acquire": set_run(9413, 150.0);
-@@ -2631,6 +2851,8 @@
+@@ -2630,7 +2898,15 @@
+       "ecc": run_ecc();
        "ecc_sweep": run_ecc_sweep();
        "reset_sys": run_reset_sys();
-       "reset_adc": run_reset_adc();
-+      "reset_adc_stop": run_reset_adc_stop();
-+      "reset_adc_third": run_reset_adc_third();
+-      "reset_adc": run_reset_adc();
++      "reset_adc": begin
++        run_reset_adc();
++        run_reset_adc_stop(0);
++        run_reset_adc_third(0);
++        run_reset_adc_backlog(0);
++      end
++      "reset_adc_stop": run_reset_adc_stop(1);
++      "reset_adc_third": run_reset_adc_third(1);
++      "reset_adc_backlog": run_reset_adc_backlog(1);
        "reset_reg": run_reset_reg();
        "reset_min": run_reset_min();
        "acquire": run_acquire();

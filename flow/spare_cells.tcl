@@ -173,8 +173,10 @@ foreach point $points {
     place_near $inst $x $y
     dict set cells $kind $inst
   }
-  set low [odb::dbNet_create $block ${prefix}_tie_lo]
-  set high [odb::dbNet_create $block ${prefix}_tie_hi]
+  # Tie nets are named apart from the tie cells: a net and a cell of one name make the SPEF's names
+  # ambiguous, and the timing tool then reads the net's nodes as pins of the cell
+  set low [odb::dbNet_create $block ${prefix}_low]
+  set high [odb::dbNet_create $block ${prefix}_high]
   [[dict get $cells tie_lo] findITerm L_LO] connect $low
   [[dict get $cells tie_hi] findITerm L_HI] connect $high
   dict for {kind inst} $cells {
@@ -224,6 +226,12 @@ detailed_route \
   -output_drc $out/reports/spare_drc.rpt \
   -or_seed 1 \
   -verbose 1
+set channel [open $out/reports/spare_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+if {$violations > 0} {
+  error "spare_cells: $violations routing violations"
+}
 set antennas [check_antennas -report_file $out/reports/spare_antennas.rpt]
 if {$antennas > 0} {
   error "spare_cells: $antennas antenna violations on the tie nets"

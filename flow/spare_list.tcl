@@ -74,10 +74,10 @@ proc spare_used {group inst} {
     }
     if {[$iterm isOutputSignal]} {
       if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-          && [$net getName] ni [list ${group}_tie_lo ${group}_tie_hi]} {
+          && [$net getName] ni [list ${group}_low ${group}_high]} {
         return 1
       }
-    } elseif {$net eq "NULL" || [$net getName] ni [list ${group}_tie_lo ${group}_tie_hi]} {
+    } elseif {$net eq "NULL" || [$net getName] ni [list ${group}_low ${group}_high]} {
       return 1
     }
   }

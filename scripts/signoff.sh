@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# The sign-off command on release 1.2's final layout, then the project's own checks; a summary line each
+# The sign-off command on release 1.3's base layers and final layout, then the project's own checks;
+# a summary line each
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,21 +28,23 @@ run() {
 run handoff make --no-print-directory handoff
 
 # The verdict line decides; SIGNOFF OPEN exits 0 but is not signed off.
-run signoff signoff run signoff/hpd_power.toml -j 8 ${SIGNOFF_ARGS:-}
-grep -q '^SIGNOFF PASS' "$out/own/signoff.log" || {
-  sed -i '$ s/^PASS /FAIL /' "$summary"
-  failed=$((failed + 1))
-}
+for config in hpd_spare hpd_metal; do
+  run "signoff_$config" signoff run "signoff/$config.toml" -j 8 ${SIGNOFF_ARGS:-}
+  grep -q '^SIGNOFF PASS' "$out/own/signoff_$config.log" || {
+    sed -i '$ s/^PASS /FAIL /' "$summary"
+    failed=$((failed + 1))
+  }
+done
 
 run scan_shift make --no-print-directory sim-scan
 run reset_rtl make --no-print-directory sim-reset
 run reset_synthesized make --no-print-directory sim-reset-netlist
-run reset_final tests/sim/reset_four_state.sh --netlist build/power_eco/final.v
+run reset_final tests/sim/reset_four_state.sh --netlist build/metal_eco/final.v
 run reset_handoff tests/sim/reset_four_state.sh --netlist build/handoff/hpd.v
 run occ make --no-print-directory sim-occ
 run occ_final make --no-print-directory sim-occ-final
 run clock_report make --no-print-directory clock-report-routed
-run floorplan env CHECK_FLOORPLAN_DB=build/flow/floorplan.odb CHECK_DB=build/power_eco/final.odb \
+run floorplan env CHECK_FLOORPLAN_DB=build/flow/floorplan.odb CHECK_DB=build/metal_eco/final.odb \
   openroad -exit -no_init -threads 8 tests/flow/check_floorplan.tcl
 run cells make --no-print-directory cell-report
 run pictures make --no-print-directory pictures

@@ -7,7 +7,7 @@ export HANDOFF_FROM=${HANDOFF_FROM:-build/flow}
 export HANDOFF_OUT=${HANDOFF_OUT:-build/handoff}
 logs=$HANDOFF_OUT/logs
 views=(hpd.gds hpd.lef hpd.v hpd_lvs.v hpd_slow_1p08V_125C.lib hpd_fast_1p32V_m40C.lib hpd_slow_1p08V_125C.spef
-  hpd_fast_1p32V_m40C.spef hpd_func.sdc hpd_shift.sdc hpd_capture.sdc hpd_pin_order.txt)
+  hpd_fast_1p32V_m40C.spef hpd_func.sdc hpd_shift.sdc hpd_capture.sdc hpd_pin_order.txt hpd_spares.txt)
 for view in "${views[@]}" logs work; do
   rm -rf "${HANDOFF_OUT:?}/$view"
 done
@@ -38,6 +38,10 @@ wait_all() {
 cp "$HANDOFF_FROM/final.gds" "$HANDOFF_OUT/hpd.gds"
 cp "$HANDOFF_FROM/final_slow.spef" "$HANDOFF_OUT/hpd_slow_1p08V_125C.spef"
 cp "$HANDOFF_FROM/final_fast.spef" "$HANDOFF_OUT/hpd_fast_1p32V_m40C.spef"
+
+# Spare list, free and used
+SPARE_DB="$HANDOFF_FROM/final.odb" SPARE_LIST="$HANDOFF_OUT/hpd_spares.txt" SPARE_REACH="$logs/spare_reach.rpt" \
+  $openroad_run flow/spare_list.tcl > "$logs/spare_list.log" 2>&1
 
 # Constraints first, since the models and the pin order read the function mode's
 for mode in func shift capture; do

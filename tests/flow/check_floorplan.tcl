@@ -227,13 +227,22 @@ if {[lindex [split $signal_layers -] end] ne "Metal5"} {
   fail "signal routing reaches [lindex [split $signal_layers -] end], limit Metal5"
 }
 
-# Scan flops: every flop but the OCC, clock-mux and reset-synchronizer flops
+# Scan flops: every flop but the OCC, clock-mux and reset-synchronizer flops, and the free spare
+# flops, whose scan enable stays on their group's tie-low net until a fix uses them
 set kept_patterns {u_occ_sys.* u_occ_adc.* u_mux_reg.* u_rst_sys.* u_rst_adc.* u_rst_reg.*}
 set scan_count 0
+set spare_free 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_*df* $master]} {
     continue
+  }
+  if {[regexp {^(spare_\d+_\d+)_flop\d$} [$inst getName] -> group]} {
+    set enable [[$inst findITerm SCE] getNet]
+    if {$enable ne "NULL" && [$enable getName] eq "${group}_low"} {
+      incr spare_free
+      continue
+    }
   }
   set kept 0
   foreach pattern $kept_patterns {
@@ -253,7 +262,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "scan flops $scan_count"
+puts "scan flops $scan_count, free spare flops $spare_free"
 
 # Clock bands: every clk_adc register south of the middle row, and each dump SRAM read
 # captured within 50 um of the SRAM
