@@ -431,7 +431,7 @@ sim-occ-final: $(METAL_BUILD)/final.odb
 # Clock insertion and skew of the built trees in func, capture and shift at both corners (design review R9),
 # after its rejected bad input. Not part of CI.
 CLOCK_REPORT := $(FLOW_BUILD)/clock_report
-# clock_report DATABASE SPEF FOLDER
+# clock_report DATABASE SPEF FOLDER [LIMITS]
 define clock_report
 	mkdir -p $(3)
 	! CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl CLOCK_DB=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=func CLOCK_CORNER=slow \
@@ -443,7 +443,7 @@ define clock_report
 	for mode in func capture shift; do \
 	  for corner in slow fast; do \
 	    log=$(3)/$${mode}_$$corner.log; \
-	    if ! CLOCK_DB=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(OPENROAD) tests/flow/clock_report.tcl > $$log 2>&1; then \
+	    if ! CLOCK_LIMITS=$(4) CLOCK_DB=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(OPENROAD) tests/flow/clock_report.tcl > $$log 2>&1; then \
 	      grep -q '^FAIL ' $$log || echo "FAIL $$mode $$corner exited with an error, $$log"; \
 	    fi; \
 	    grep -q '^[0-9]* passed, [0-9]* failed$$' $$log || echo "FAIL $$mode $$corner stopped early, $$log"; \
@@ -458,7 +458,11 @@ endef
 clock-report: $(FLOW_BUILD)/cts.odb
 	$(call clock_report,$<,,$(CLOCK_REPORT)/cts)
 clock-report-routed: $(METAL_BUILD)/final.odb
-	$(call clock_report,$<,$(RELEASE_BUILD)/final,$(CLOCK_REPORT)/final)
+	mkdir -p $(CLOCK_REPORT)/final
+	! CLOCK_LIMITS=tests/cases/clock_insertion_late.tcl CLOCK_DB=$< CLOCK_SPEF=$(RELEASE_BUILD)/final CLOCK_MODE=func \
+	  CLOCK_CORNER=slow $(OPENROAD) tests/flow/clock_report.tcl > $(CLOCK_REPORT)/final/insertion_late.log 2>&1
+	grep -q '^FAIL clk_sys insertion' $(CLOCK_REPORT)/final/insertion_late.log
+	$(call clock_report,$<,$(RELEASE_BUILD)/final,$(CLOCK_REPORT)/final,tests/flow/clock_limits_release.tcl)
 
 # Cells of each stage by kind, for the run record
 .PHONY: cell-report

@@ -301,8 +301,8 @@ a clk_sys scan flop with the domain's reset and reads only clk_sys flops.
    * - E2
      - A third rst_adc_n while that first slot is read: ``restart_needed`` rises mid-slot, so the mark stops and the last lanes of the slot go on from old sums for one epoch. The record is still filling, and the next restart refills every lane.
      - minor
-     - Not fixed in release 1.1, to keep the patch small. Latching the mark once per slot at the slot's first read would close it.
-     - Open (no bench run reaches three resets in one refill)
+     - Not fixed in release 1.1, to keep the patch small. Fixed in release 1.3 (review of the release 1.3 reset fixes): the mark is taken while the reader is idle, up to the edge that issues the slot's first read, and held for every lane of the slot.
+     - ``test=reset_adc``, its third-reset sweep (``+test=reset_adc_third`` alone). In run 15 it fails on release 1.1's RTL (14 of 31 trials) and passes on release 1.3's RTL, and sign-off's bench and gate simulation pass it on release 1.3's synthesized and final netlists.
    * - E3
      - After every rst_sys_n the reader also marks the first slot restart, because the reset synchronizer of rst_adc_n starts low. The sections restart every lane after rst_sys_n anyway, so no port shows it.
      - none
@@ -311,8 +311,8 @@ a clk_sys scan flop with the domain's reset and reads only clk_sys flops.
    * - E4
      - Older than the change: an rst_adc_n that lies wholly inside a clk_sys stop is never seen by the reader. The writer waits for a restart request that never comes, the reader reads 50 stale slots without restart or lost, and then no record comes until a clk_sys reset.
      - serious
-     - Not fixed in release 1.1. The integration notes require clk_sys to run for at least four cycles while rst_adc_n is low, or rst_sys_n to be asserted with it.
-     - Open (no bench run stops clk_sys across a whole rst_adc_n)
+     - Not fixed in release 1.1, whose integration notes require clk_sys to run for at least four cycles while rst_adc_n is low. Fixed in release 1.3: rst_adc_n clears a clk_sys flop ahead of the reader's synchronizer, which the next clk_sys edge sets again, so the reset is held until clk_sys runs.
+     - ``test=reset_adc``, its stop sweep (``+test=reset_adc_stop`` alone). In run 15 it fails on release 1.1's RTL and passes on release 1.3's RTL, and sign-off's bench and gate simulation pass it on release 1.3's synthesized and final netlists.
 
 Review of the release 1.1 combiner change
 -----------------------------------------
@@ -448,7 +448,7 @@ reasoned through only. None of these simulations is kept in the repository.
      - Reset removal of ``adc_reset_seen_n``. rst_adc_n rises with no relation to clk_sys, so the flop can go metastable as its clear releases. The synchronizer's two stages follow it, and the clear asserts without a clock.
      - none
      - None needed. The reset pins' 7.0 ns bound and hold exception in func apply to the new clear as they stand, and in shift and capture the case analysis of ``test_mode`` holds the clear off. The crossing check will list rst_adc_n into a clk_sys flop that is not a synchronizer's first stage, and that entry needs its written reason.
-     - Open (sign-off of the metal stage, crossings and timing, has not run)
+     - Sign-off of release 1.3 (``signoff/hpd_metal.toml``, run 15): crossings, with the reset entry of ``adc_reset_seen_n``, and timing in every mode and corner
    * - D4
      - rst_adc_n with clk_sys stopped across the whole reset, its start only, its end only or inside it, from 320 ns to 7 us, alone, with rst_sys_n, and as a third reset during a refill. Every reset was seen, and the first slot after its restart was marked on every lane.
      - none
@@ -467,13 +467,13 @@ reasoned through only. None of these simulations is kept in the repository.
    * - D7
      - Scan of the two new flops. The metal patch puts ``adc_reset_seen_n`` just ahead of the synchronizer's first stage and ``slot_mark`` just ahead of ``refill_pending`` in their chains, so each of those clk_sys chains grows by one, after release 1.1 had already added two clk_sys flops. The shift simulation fails when chain lengths within a domain differ by more than one.
      - none
-     - To be checked on the metal stage's netlist. If lengths then differ by more than one, a new flop moves to a shorter clk_sys chain.
-     - Open (``make sim-scan`` has not run on the metal stage)
+     - On the first metal netlist the clk_sys chains were 731 to 733 long, so ``slot_mark`` now joins chain 0, the one release 1.1 left one flop short, ahead of ``capture_i[9]``. The chains are 732, 732, 733, 732 and 732.
+     - ``make sim-scan`` and the floorplan check on release 1.3's final netlist and database (run 15)
    * - D8
      - rst_sys_n alone at power-up. The new flop has no clk_sys reset and is unknown until the first clk_sys edge, which sets it while the reader's synchronizer is still held in reset, so no reader output is unknown after the reset.
      - none
      - None needed.
-     - Open (the own four-state simulation has not run on release 1.3's netlist)
+     - The own four-state simulation on release 1.3's final netlist (run 15, 9 passed)
 
 Review of the release 1.2 clock-tree power recovery
 ---------------------------------------------------

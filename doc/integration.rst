@@ -3,7 +3,7 @@ Estevan-HPD integration notes
 
 Estevan-HPD goes into the timing distribution chip as one hard block,
 ``hpd``, on IHP SG13G2. It is flat and holds six kit SRAM macros and
-49,388 placed cells (release 1.2, run 14), built with H = 4 harmonics, so the ID register
+49,388 placed cells and 910 spare cells (release 1.3, run 15), built with H = 4 harmonics, so the ID register
 reads 0x48504404. The ADC bus and the test pins enter at the south edge, the
 estimate record, the register port and the domain resets of clk_sys and
 clk_reg sit at the north edge, and the 144-bit link bus enters at the west
@@ -12,12 +12,13 @@ comes in over TopMetal1 straps, and TopMetal2 above the block belongs to the
 chip.
 
 Every figure below names its run. The clock insertion table, the power
-breakdown and the IR drop come from run 14, the release 1.2 layout; the
-README gives its other figures. The pin positions, supply straps and the
+breakdown and the IR drop come from run 14, the release 1.2 layout, which
+release 1.3 keeps within 0.2 ps of insertion and 0.01 mW of power (run 15);
+the README gives its other figures. The pin positions, supply straps and the
 current per strap were read from run 07's database and sign-off. The
 outline, the pin order and the supply grid are fixed by the flow's settings,
 so the positions are the same in every later run (the committed pin order
-table, handoff/hpd_pin_order.txt, is release 1.2's and unchanged since run
+table, handoff/hpd_pin_order.txt, is release 1.3's and unchanged since run
 11), while the current per strap is run 07's estimate at 67.52 mW.
 
 Outline
@@ -612,6 +613,21 @@ than from the first lane. Release 1.1 acquires that epoch from zero as the
 interface specification gives it (doc/design_review.rst, E5). A chip that
 uses release 1.0 should not use the time of the first filling record after
 a restart.
+
+
+Spare cells
+-----------
+
+Release 1.3 carries 70 groups of spare cells in its base layers, on a 10 by
+7 grid over the standard-cell area with extra groups along every SRAM's pin
+edge (doc/plan.rst, Spare cells). Each group has two sg13g2_sdfrbpq_1
+registers, one each of NAND2, NOR2, AND2, OR2, INV, MUX2, XOR2, buf_2 and a
+hold delay cell, and its own tie-high and tie-low cell. Free spares have
+every input tied, their clock low and their reset high, and stay out of the
+scan chains. ``handoff/hpd_spares.txt`` lists each spare's name, cell,
+place, nearest clock domain and whether it is used. Release 1.3's own fix
+uses six of them, so a later metal-only fix of the block finds 904 free
+spare cells, with no register more than 331 um from a complete free group.
 
 Power
 -----

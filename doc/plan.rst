@@ -1100,15 +1100,18 @@ free spare of its kind nearest the cells that it connects to:
    * - ``adc_reset_seen``
      - flop
      - D high from its group's tie cell, clocked by the synchronizer's clk_sys leaf, in place of the pin at ``u_adc_reset_sync``'s first stage and just ahead of it in its scan chain
+   * - ``refill_mark_n``
+     - nand2
+     - not (``refill_pending`` and ``eco_restart_quiet``), the release 1.1 mark inverted
    * - ``refill_mark``
-     - and2
-     - ``refill_pending`` and ``eco_restart_quiet``, the release 1.1 mark
+     - nor2
+     - the mark while ``read_gray[0]`` is low, so that only the slot read at pointer 0 is marked
    * - ``slot_mark_next``
      - mux2
-     - the mark while ``state[0]`` (the one-hot IDLE bit) is high, else the held ``slot_mark``
+     - the mark while ``state[0]`` is low, else the held ``slot_mark`` (synthesis keeps the reader's IDLE bit inverted in ``state[0]``, which resets high)
    * - ``slot_mark``
      - flop
-     - on ``refill_pending``'s clock leaf, reset and scan enable, just ahead of it in its scan chain; it drives both AND inputs of ``eco_restart_mark``
+     - on ``refill_pending``'s clock leaf, reset and scan enable; it drives both AND inputs of ``eco_restart_mark``, and joins clk_sys chain 0, the one that release 1.1 left one flop short, just ahead of its nearest flop there (``capture_i[9]``, about 400 um away), so the domain's chains stay within one flop of each other
 
 Only connections change. A spare's inputs leave its tie nets, its output
 drives a new net, and the old cells' pins that the fix moves leave their

@@ -21,8 +21,9 @@ spare adc_reset_seen flop [list \
 move $sync_stage1 D u_dump_reader.adc_reset_seen_n
 move $sync_stage1 SCD u_dump_reader.adc_reset_seen_n
 
-# E2: the slot's mark is taken while the reader is idle (state[0] is the one-hot IDLE bit) and held
-# through the slot's reads. It replaces refill_pending and restart_quiet at both AND inputs of
+# E2: the slot's mark is taken while the reader is idle and held through the slot's reads. Synthesis
+# keeps the IDLE bit of the one-hot state inverted in state[0], which resets high, so the mux takes
+# the mark while state[0] is low. It replaces refill_pending and restart_quiet at both AND inputs of
 # eco_restart_mark, which then gives capture_i[21] or the mark at the out_restart load mux. The mark
 # is refill_pending and restart_quiet while read_gray[0] is low, so that a second slot waiting behind
 # the first after a restart is not marked.
@@ -37,16 +38,19 @@ spare refill_mark nor2 [list \
   Y u_dump_reader.refill_mark
 spare slot_mark_next mux2 [list \
   S [list pin $idle_state Q] \
-  A1 {net u_dump_reader.refill_mark} \
-  A0 {net u_dump_reader.slot_mark}] \
+  A0 {net u_dump_reader.refill_mark} \
+  A1 {net u_dump_reader.slot_mark}] \
   X u_dump_reader.slot_mark_next
+# The register joins the clk_sys chain that release 1.1 left one flop short (chain 0, 731 flops),
+# just ahead of its nearest flop there, so that the domain's chains stay within one of each other
+set chain0_flop {u_dump_reader.capture_i\[9\]$_DFF_PN0_}
 spare slot_mark flop [list \
   D {net u_dump_reader.slot_mark_next} \
   RESET_B [list pin $refill_pending RESET_B] \
   CLK [list pin $refill_pending CLK] \
   SCE [list pin $refill_pending SCE] \
-  SCD [list pin $refill_pending SCD]] \
+  SCD [list pin $chain0_flop SCD]] \
   Q u_dump_reader.slot_mark
 move eco_restart_mark A1 u_dump_reader.slot_mark
 move eco_restart_mark A2 u_dump_reader.slot_mark
-move $refill_pending SCD u_dump_reader.slot_mark
+move $chain0_flop SCD u_dump_reader.slot_mark

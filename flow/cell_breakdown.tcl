@@ -19,10 +19,14 @@ set kinds {
   setup_repair  "setup repair buffers and clones"
   hold          "hold delay cells and buffers"
   antenna       "antenna diodes"
+  spare         "spare cells, free and used, with their tie cells"
   fill          "fill cells"
 }
 
 proc kind_of {name master} {
+  if {[string match spare_* $name]} {
+    return spare
+  }
   switch -glob -- $master {
     sg13g2_fill_* {return fill}
     sg13g2_antennanp {return antenna}
@@ -101,7 +105,7 @@ foreach total {placed all} {
   foreach stage $stages {
     set sum 0
     foreach {kind text} $kinds {
-      if {$total eq "all" || $kind ni {fill antenna}} {
+      if {$total eq "all" || $kind ni {fill antenna spare}} {
         incr sum [dict get $counts $stage,$kind]
       }
     }
@@ -110,7 +114,7 @@ foreach total {placed all} {
   puts $report $line
 }
 puts $report ""
-puts $report "placed: every cell but fill and antenna diodes"
+puts $report "placed: every cell but fill, antenna diodes and spare cells"
 foreach {kind text} $kinds {
   puts $report [format "%-14s %s" $kind $text]
 }

@@ -32,20 +32,8 @@ if {$::env(METAL_STEP) eq "finish"} {
 
 read_db $::env(METAL_FROM)/final.odb
 set block [ord::get_db_block]
-set kinds {
-  flop sg13g2_sdfrbpq_1
-  nand2 sg13g2_nand2_1
-  nor2 sg13g2_nor2_1
-  and2 sg13g2_and2_1
-  or2 sg13g2_or2_1
-  inv sg13g2_inv_1
-  mux2 sg13g2_mux2_1
-  xor2 sg13g2_xor2_1
-  buf sg13g2_buf_2
-  delay sg13g2_dlygate4sd3_1
-}
 
-# Spares and their groups
+# Spares by group and kind, from their names (doc/plan.rst, Spare cells)
 set spares {}
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_\d+_\d+)_(\w+)$} [$inst getName] -> group kind]} {
@@ -78,7 +66,7 @@ set added_pins [dict create]
 set new_nets {}
 set mapping {}
 proc pin_name {iterm} {
-  return "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+  return [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
 }
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -164,9 +152,6 @@ proc spare {label kind inputs output_pin output_net} {
     error "metal_eco: no free $kind spare for $label"
   }
   lassign $best distance inst group
-  if {[[$inst getMaster] getName] ne [dict get $::kinds $kind]} {
-    error "metal_eco: [$inst getName] is not a [dict get $::kinds $kind]"
-  }
   foreach {pin source} $inputs {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -299,7 +284,11 @@ foreach name $changed {
     }
   }
   set anchor_iterm [lindex $anchor 1]
-  lappend branches [list ${name}__branch $name {*}[pin_name $anchor_iterm] {*}[join $new]]
+  set fields [list ${name}__branch $name {*}[pin_name $anchor_iterm]]
+  foreach pin $new {
+    lappend fields {*}$pin
+  }
+  lappend branches $fields
   lappend anchors [list $name {*}[pin_box $anchor_iterm]]
 }
 

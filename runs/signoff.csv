@@ -44,3 +44,18 @@ hpd_power,setup_slack_ns,0.065013
 hpd_power,synth_cells,49986
 hpd_power,timed_endpoints,51332
 hpd_power,wire_length_um,2.64524e+06
+hpd_spare,bench_record_interval_ps,639975
+hpd_spare,cell_area_um2,802072
+hpd_spare,core_area_um2,2.08933e+06
+hpd_spare,die_area_um2,2.22531e+06
+hpd_spare,die_aspect,1.59992
+hpd_spare,excepted_endpoints,25322
+hpd_spare,exceptions,48
+hpd_spare,hold_slack_ns,0.072365
+hpd_spare,max_delays_ns,7
+hpd_spare,period_ns,7
+hpd_spare,power_mw,55.3406
+hpd_spare,setup_slack_ns,0.056806
+hpd_spare,synth_cells,49986
+hpd_spare,timed_endpoints,51332
+hpd_spare,wire_length_um,2.65709e+06

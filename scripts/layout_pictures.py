@@ -1,4 +1,4 @@
-"""Draws the placement by unit and the clock trees of an hpd database or DEF.
+"""Draws the placement by unit, the clock trees and the spare cells of an hpd database or DEF.
 
 Run with openroad -python -no_splash -exit -threads 4 scripts/layout_pictures.py DESIGN OUTDIR
 """
@@ -54,7 +54,7 @@ MACRO_TEXT = 30.0
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("design", help="routed or placed .odb, or a .def")
-    parser.add_argument("outdir", help="folder for place.png and clock_tree.png")
+    parser.add_argument("outdir", help="folder for place.png, clock_tree.png and spares.png")
     return parser.parse_args()
 
 
@@ -463,12 +463,45 @@ def clock_picture(block, path):
     print("  clock nets not reached from a clock pin: %d" % len(marked - set(net_domain)))
 
 
+def spare_picture(block, path):
+    """Spare cells over the placement, free and used, each drawn larger than its cell."""
+    picture = Picture(block, 1)
+    others = picture.style("#e0e0e0")
+    free = picture.style("#1f77b4")
+    used = picture.style("#d62728")
+    counts = collections.Counter()
+    spares = []
+    for inst in drawn_cells(block):
+        if inst.getName().startswith("spare_"):
+            spares.append(inst)
+            continue
+        box = inst.getBBox()
+        picture.box(others, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    draw_macros(picture, block, "#000000", "#000000")
+    draw_outline(picture, block)
+    half = 3.5 * picture.micron
+    for inst in spares:
+        output = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+        net = output[0].getNet() if output else None
+        is_used = net is not None and not net.getName().startswith("spare_")
+        x, y = centre(inst.getBBox())
+        picture.box(used if is_used else free, x - half, y - half, x + half, y + half)
+        counts[is_used] += 1
+    legend_text = picture.label_style()
+    picture.legend(free, legend_text, "free spare cell (%d)" % counts[False])
+    picture.legend(used, legend_text, "used spare cell (%d)" % counts[True])
+    picture.legend(others, legend_text, "other cells")
+    size = picture.save(path)
+    print("%s: %dx%d, %d spare cells, %d used" % (path, size[0], size[1], len(spares), counts[True]))
+
+
 def main():
     arguments = parse_arguments()
     block = read_design(arguments.design)
     os.makedirs(arguments.outdir, exist_ok=True)
     place_picture(block, os.path.join(arguments.outdir, "place.png"))
     clock_picture(block, os.path.join(arguments.outdir, "clock_tree.png"))
+    spare_picture(block, os.path.join(arguments.outdir, "spares.png"))
 
 
 main()

@@ -1,5 +1,6 @@
-# Macros, modes, inserted scan, crossings and supply sources of the block, shared by release 1.0
-# (signoff/hpd.toml) and release 1.1 (signoff/hpd_eco.toml)
+# Macros, modes, inserted scan, crossings and supply sources of the block, shared by every release.
+# The dump reader's entry for rst_adc_n differs: signoff/hpd.reader_pin.toml for releases 1.0 to 1.2
+# and release 1.3's base layers, signoff/hpd.reader_flop.toml for release 1.3.
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -135,11 +136,6 @@ from = ["rst_sys_n"]
 to = ["u_dump_writer.u_sys_reset_sync.sync_stage1"]
 reason = "The rst_sys_n pin level enters a two-flop synchronizer on clk_adc, which the clk_adc reset clears. While it shows the reset, the dump writer holds its copy of the read pointer until the restart is answered, so the pointer's jump to zero is never read as free slots."
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_adc_n"]
-to = ["u_dump_reader.u_adc_reset_sync.sync_stage1"]
-reason = "The rst_adc_n pin level enters a two-flop synchronizer on clk_sys, which the clk_sys reset clears. The dump reader latches it and restarts the FIFO at its next slot boundary."
 
 # reset bypass in the test modes
 [[crossing]]

@@ -1,5 +1,5 @@
 # Release 1.0: the layout that make builds from rtl/ and the flow
-include = ["signoff/hpd.limits.toml", "signoff/hpd.common.toml"]
+include = ["signoff/hpd.limits.toml", "signoff/hpd.common.toml", "signoff/hpd.reader_pin.toml"]
 design = "design.json"
 
 [files]

@@ -1,6 +1,6 @@
 # Release 1.1: release 1.0's routed database with the functional ECO of eco/patch.tcl, from the RTL
 # and testbench with eco/rtl.patch and eco/tb.patch applied in build/eco/src
-include = ["signoff/hpd.limits.toml", "signoff/hpd.common.toml"]
+include = ["signoff/hpd.limits.toml", "signoff/hpd.common.toml", "signoff/hpd.reader_pin.toml"]
 design = "eco/design.json"
 
 [files]

@@ -2,7 +2,7 @@
 # cells of the spare-cell database (flow/metal_eco.tcl, patch list eco/metal_patch.tcl). The function
 # is the RTL and testbench with eco/rtl.patch, eco/tb.patch, eco/rtl_reset.patch and eco/tb_reset.patch
 # applied in build/metal_eco/src.
-include = ["signoff/hpd.limits.toml", "signoff/hpd.common.toml"]
+include = ["signoff/hpd.limits.toml", "signoff/hpd.common.toml", "signoff/hpd.reader_flop.toml"]
 design = "eco/design_reset.json"
 
 [files]
@@ -38,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 23
 
 # Release 1.2's power goals
 [[goal]]
@@ -48,3 +48,31 @@ max = 18.0
 [[goal]]
 figure = "power_mw"
 max = 56.0
+
+# A used spare that moved by one site
+[[fault]]
+name = "metal_eco_moved_spare"
+build = "openroad -exit -no_init tests/cases/metal_eco_moved_spare.tcl"
+fails = "frozen"
+needs = ["build/metal_eco/final.odb", "build/spare/final.odb"]
+
+# Hand-off views, committed at the release and rebuilt by make handoff ahead of sign-off
+[[rebuilt]]
+committed = "handoff/hpd.lef"
+built = "build/handoff/hpd.lef"
+
+[[rebuilt]]
+committed = "handoff/hpd_*.lib"
+built = "build/handoff/hpd_*.lib"
+
+[[rebuilt]]
+committed = "handoff/hpd_*.sdc"
+built = "build/handoff/hpd_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/hpd_pin_order.txt"
+built = "build/handoff/hpd_pin_order.txt"
+
+[[rebuilt]]
+committed = "handoff/hpd_spares.txt"
+built = "build/handoff/hpd_spares.txt"

@@ -1,7 +1,7 @@
 # Release 1.2: release 1.1's routed database with the clock-tree power recovery of
 # flow/clock_power_eco.tcl (clock buffer sizes of flow/clock_power_table.tcl). The function is
 # release 1.1's: the RTL and testbench with eco/rtl.patch and eco/tb.patch applied in build/eco/src.
-include = ["signoff/hpd.limits.toml", "signoff/hpd.common.toml"]
+include = ["signoff/hpd.limits.toml", "signoff/hpd.common.toml", "signoff/hpd.reader_pin.toml"]
 design = "eco/design.json"
 
 [files]
@@ -57,20 +57,3 @@ name = "power_eco_moved_leaf"
 build = "openroad -exit -no_init tests/cases/power_eco_moved_leaf.tcl"
 fails = "frozen"
 needs = ["build/power_eco/final.odb", "build/eco/final.odb"]
-
-# Hand-off views, committed at the release and rebuilt by make handoff ahead of sign-off
-[[rebuilt]]
-committed = "handoff/hpd.lef"
-built = "build/handoff/hpd.lef"
-
-[[rebuilt]]
-committed = "handoff/hpd_*.lib"
-built = "build/handoff/hpd_*.lib"
-
-[[rebuilt]]
-committed = "handoff/hpd_*.sdc"
-built = "build/handoff/hpd_*.sdc"
-
-[[rebuilt]]
-committed = "handoff/hpd_pin_order.txt"
-built = "build/handoff/hpd_pin_order.txt"

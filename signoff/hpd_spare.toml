@@ -1,7 +1,7 @@
 # Release 1.3's base layers: release 1.2's routed database with the spare-cell groups of
 # flow/spare_cells.tcl in its fill space (doc/plan.rst, Spare cells). The function is release 1.1's:
 # the RTL and testbench with eco/rtl.patch and eco/tb.patch applied in build/eco/src.
-include = ["signoff/hpd.limits.toml", "signoff/hpd.common.toml"]
+include = ["signoff/hpd.limits.toml", "signoff/hpd.common.toml", "signoff/hpd.reader_pin.toml"]
 design = "eco/design.json"
 
 [files]
@@ -36,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 377
+max = 376
 
 # Release 1.2's power goals: the spares' clocks and inputs are tied, so the power may not rise
 [[goal]]

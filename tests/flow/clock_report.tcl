@@ -8,6 +8,8 @@ set corner $::env(CLOCK_CORNER)
 set insertion_limit 2.7
 set skew_limit 0.6
 set sram_skew_limit 0.3
+# Tighter insertion limits of single domains, domain and limit pairs
+set domain_insertion_limits {}
 if {[info exists ::env(CLOCK_LIMITS)] && $::env(CLOCK_LIMITS) ne ""} {
   source $::env(CLOCK_LIMITS)
 }
@@ -185,8 +187,12 @@ dict for {domain clock} $domains {
     # The insertion limit holds in func and capture; in shift it is reported
     puts [format "INFO %s insertion %.3f ns at %s, clock %s (no limit in shift)" $domain $time $name $clock]
   } else {
-    check [expr {$time <= $insertion_limit}] [format "%s insertion %.3f ns (limit %.1f) at %s, clock %s" \
-      $domain $time $insertion_limit $name $clock]
+    set limit $insertion_limit
+    if {[dict exists $domain_insertion_limits $domain]} {
+      set limit [expr {min($limit, [dict get $domain_insertion_limits $domain])}]
+    }
+    check [expr {$time <= $limit}] [format "%s insertion %.4f ns (limit %s) at %s, clock %s" \
+      $domain $time $limit $name $clock]
   }
   set skew [expr {[lindex $tree_latest 0] - [lindex $earliest 0]}]
   check [expr {$skew <= $skew_limit}] [format "%s skew %.3f ns (limit %.1f) over %d sinks, %.3f at %s to %.3f at %s" \

@@ -125,7 +125,15 @@ def main():
             root_of[step] = (domain, depth)
         return root_of[path[0]] if path else result
 
-    scan_flops = sorted(name for name, cell in cells.items() if SCAN_FLOP.match(cell["type"]))
+    # free spare flops stay off the chains, with their scan enable on their group's tie-low net
+    net_bits = {name: info["bits"] for name, info in module["netnames"].items()}
+
+    def free_spare(name):
+        group = re.match(r"(spare_\d+_\d+)_flop\d$", name)
+        return bool(group) and cells[name]["connections"].get("SCE") == net_bits.get(group.group(1) + "_low")
+
+    spares = [name for name, cell in cells.items() if SCAN_FLOP.match(cell["type"]) and free_spare(name)]
+    scan_flops = sorted(name for name, cell in cells.items() if SCAN_FLOP.match(cell["type"]) and name not in spares)
     chain_of = {}
     lengths = []
     depths = {}
@@ -168,7 +176,7 @@ def main():
     # every scan flop on exactly one chain
     orphans = [name for name in scan_flops if name not in chain_of]
     check(not orphans and len(scan_flops) > 0,
-          f"netlist: {len(scan_flops)} scan flops, {len(orphans)} on no chain"
+          f"netlist: {len(scan_flops)} scan flops, {len(orphans)} on no chain, {len(spares)} free spare flops left off"
           + (f" (first {orphans[0]})" if orphans else ""))
 
     # Only the clock controllers, clock muxes and reset synchronizers keep plain flops
