@@ -337,7 +337,7 @@ $(METAL_BUILD)/final.odb: $(METAL_STAMPS)/metal_eco
 	  /usr/bin/time -f "held_route %e s" -o $(METAL_BUILD)/reports/held_route.time \
 	  openroad -python -no_splash -exit -threads $(NUM_CORES) flow/held_route.py > $(METAL_BUILD)/held_route.log 2>&1
 	python3 scripts/def_splice.py splice $(METAL_BUILD)/base.def $(METAL_BUILD)/scratch_out.def \
-	  $(METAL_BUILD)/route_nets.txt $(METAL_BUILD)/branches.txt $(METAL_BUILD)/spliced.def
+	  $(METAL_BUILD)/route_nets.txt $(METAL_BUILD)/branches.txt $(METAL_BUILD)/anchors.txt $(METAL_BUILD)/spliced.def
 	METAL_STEP=finish METAL_BUILD=$(METAL_BUILD) $(OPENROAD) flow/metal_eco.tcl > $(METAL_BUILD)/metal_finish.log 2>&1
 	python3 scripts/def_net_changes.py $(SPARE_BUILD)/final.def $(METAL_BUILD)/final.def $(METAL_BUILD)/reports/metal_routing.rpt
 	SPARE_DB=$(METAL_BUILD)/final.odb SPARE_LIST=$(METAL_BUILD)/spare_list.txt SPARE_REACH=$(METAL_BUILD)/reports/spare_reach.rpt \

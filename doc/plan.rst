@@ -1123,6 +1123,10 @@ creates, and changed nets whose wires stay on Metal1 to Metal3, are routed
 again whole. A changed net with wires above Metal3 keeps them. It is cut back
 on Metal1 to Metal3 from the pins it leaves, and its new pins are joined to
 one of its old pins by a branch net, whose routing is then added to the net
-(``scripts/def_splice.py``). The last step reads the spliced DEF and writes
-the final database. Vias up to Metal4 and the Metal3 wires that they land on
-are never cut, so no mask above Via2 changes.
+(``scripts/def_splice.py``). Where the branch's pin via on that old pin lands
+within cut spacing of the net's own via, it gives way to a short Metal2 link
+to that via. The held nets keep their patches (the DEF's RECT shapes) as
+fixed shapes too, because the router keeps its spacing only to the shapes
+it is given. The last step reads the spliced DEF and writes the final
+database. Vias up to Metal4 and the Metal3 wires that they land on are never
+cut, so no mask above Via2 changes.

@@ -74,6 +74,18 @@ def at_anchor(name, box, point):
     return False
 
 
+# Patches of each net's routing (RECT statements of the DEF), which the wire path iterator leaves out
+patches = {}
+with open(os.environ["HELD_IN"]) as def_file:
+    text = def_file.read()
+nets_start = text.index("\nNETS ")
+nets_text = text[nets_start:text.index("\nEND NETS", nets_start)]
+patch_pattern = re.compile(r"(\w+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+for entry in re.finditer(r"^    - (\S+) .*?;$", nets_text, re.S | re.M):
+    for layer, x, y, x1, y1, x2, y2 in patch_pattern.findall(entry.group(0)):
+        x, y = int(x), int(y)
+        patches.setdefault(entry.group(1), []).append((layer, x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
+
 # Held nets
 held = 0
 shape = odb.dbWirePathShape()
@@ -95,6 +107,8 @@ for net in block.getNets():
                 odb.dbSBox.create(special, via, shape.point.getX(), shape.point.getY(), "NONE")
             else:
                 odb.dbSBox.create(special, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+    for layer, x1, y1, x2, y2 in patches.get(net.getName(), []):
+        odb.dbSBox.create(special, block.getDb().getTech().findLayer(layer), x1, y1, x2, y2, "NONE")
     odb.dbWire.destroy(wire)
     net.setSpecial()
     held += 1

@@ -3,14 +3,15 @@
 
 usage: def_splice.py cut BASE.def CUTS OUT.def
        def_splice.py branch BASE.def BRANCHES OUT.def
-       def_splice.py splice BASE.def ROUTED.def NETS BRANCHES OUT.def
+       def_splice.py splice BASE.def ROUTED.def NETS BRANCHES ANCHORS OUT.def
 
 cut: CUTS has lines "NET LAYER X1 Y1 X2 Y2 removed|kept", pin boxes of nets that keep their wires;
 each is cut back from its removed pins on Metal1 to Metal3 (see cut).
 branch: BRANCHES has lines "BRANCH PARENT ANCHOR_INST ANCHOR_PIN INST PIN ...": the new pins of a
 net that keeps its wires, and one of its old pins, move to a net of their own for routing.
 splice: the routing of the nets in NETS is taken from ROUTED.def, and a branch's routing joins its
-parent's wires.
+parent's wires. ANCHORS has lines "PARENT X1 Y1 X2 Y2", the box of the old pin where each branch
+starts; the branch's own pin via there gives way to a Metal2 link to the parent's pin via.
 """
 import re
 import sys
@@ -71,6 +72,8 @@ def on_segment(point, p, q):
 
 
 LOW_LAYERS = ("Metal1", "Metal2", "Metal3")
+# Two Via1 cuts closer than this (centre to centre, DEF units) break the cut spacing
+CUT_REACH = 400
 
 
 def ends(shape):
@@ -226,11 +229,44 @@ def command_branch(base_path, branches_path, out_path):
     open(out_path, "w").write(text)
 
 
-def command_splice(base_path, routed_path, nets_path, branches_path, out_path):
+def join_at_anchor(own, branch, box, name):
+    """Branch routing with its pin vias in the anchor box that stand too close to the parent's pin via
+    replaced by Metal2 links to that via, since two cuts so close break the cut spacing"""
+    def pin_vias(statements):
+        return [(index, parse(statement)[2]) for index, statement in enumerate(statements)
+                if parse(statement)[0] == "via" and parse(statement)[1] == "Metal1" and inside(parse(statement)[2], box)]
+    parent_vias = pin_vias(own)
+    if not parent_vias:
+        return branch
+    result = list(branch)
+    links = []
+    for index, point in pin_vias(branch):
+        target = min((via for _, via in parent_vias), key=lambda via: abs(via[0] - point[0]) + abs(via[1] - point[1]))
+        if abs(target[0] - point[0]) + abs(target[1] - point[1]) > CUT_REACH:
+            continue
+        result[index] = None
+        if point[0] != target[0]:
+            links.append(f"Metal2 ( {point[0]} {point[1]} ) ( {target[0]} {point[1]} )")
+        if point[1] != target[1]:
+            links.append(f"Metal2 ( {target[0]} {point[1]} ) ( {target[0]} {target[1]} )")
+    if not links:
+        return branch
+    result = [statement for statement in result if statement is not None
+              and not (parse(statement)[1] == "Metal1" and parse(statement)[0] != "via" and inside(parse(statement)[2], box))]
+    print(f"def_splice: {name}: {len(branch) - len(result)} branch statements at the anchor linked by {len(links)} Metal2 wires")
+    return result + links
+
+
+def command_splice(base_path, routed_path, nets_path, branches_path, anchors_path, out_path):
     base = open(base_path).read()
     routed = open(routed_path).read()
     names = [line.strip() for line in open(nets_path) if line.strip()]
     branches = {name: spec["parent"] for name, spec in load_branches(branches_path).items()}
+    anchors = {}
+    for line in open(anchors_path):
+        if line.strip():
+            parent, x1, y1, x2, y2 = line.split()
+            anchors[parent] = (int(x1), int(y1), int(x2), int(y2))
     base_entries = net_entries(base)
     routed_entries = net_entries(routed)
     replacement = {}
@@ -248,6 +284,8 @@ def command_splice(base_path, routed_path, nets_path, branches_path, out_path):
             if own and target == name:
                 sys.exit(f"def_splice: {target} still has routing in {base_path}")
             replacement[target] = [head, own]
+        if name in branches:
+            statements = join_at_anchor(replacement[target][1], statements, anchors[target], name)
         replacement[target][1] += statements
     text = replace_entries(base, base_entries, {net: with_routing(*value) for net, value in replacement.items()})
     open(out_path, "w").write(text)
@@ -255,7 +293,7 @@ def command_splice(base_path, routed_path, nets_path, branches_path, out_path):
 
 
 def main():
-    commands = {"cut": (command_cut, 3), "branch": (command_branch, 3), "splice": (command_splice, 5)}
+    commands = {"cut": (command_cut, 3), "branch": (command_branch, 3), "splice": (command_splice, 6)}
     if len(sys.argv) < 2 or sys.argv[1] not in commands or len(sys.argv) != commands[sys.argv[1]][1] + 2:
         sys.exit(__doc__)
     commands[sys.argv[1]][0](*sys.argv[2:])
