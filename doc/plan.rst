@@ -1111,7 +1111,7 @@ free spare of its kind nearest the cells that it connects to:
      - the mark while ``state[0]`` is low, else the held ``slot_mark`` (synthesis keeps the reader's IDLE bit inverted in ``state[0]``, which resets high)
    * - ``slot_mark``
      - flop
-     - on ``refill_pending``'s clock leaf, reset and scan enable; it drives both AND inputs of ``eco_restart_mark``, and joins clk_sys chain 0, the one that release 1.1 left one flop short, just ahead of its nearest flop there (``capture_i[9]``, about 400 um away), so the domain's chains stay within one flop of each other
+     - on the clock leaf and reset net of ``rd_addr[6]``, the nearest reader flop whose nets have room under the kit's fanout limit of 8, and on ``refill_pending``'s scan enable; it drives both AND inputs of ``eco_restart_mark``, and joins clk_sys chain 0, the one that release 1.1 left one flop short, just ahead of its nearest flop there (``capture_i[9]``, about 400 um away), so the domain's chains stay within one flop of each other
 
 Only connections change. A spare's inputs leave its tie nets, its output
 drives a new net, and the old cells' pins that the fix moves leave their

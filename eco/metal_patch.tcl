@@ -43,11 +43,14 @@ spare slot_mark_next mux2 [list \
   X u_dump_reader.slot_mark_next
 # The register joins the clk_sys chain that release 1.1 left one flop short (chain 0, 731 flops),
 # just ahead of its nearest flop there, so that the domain's chains stay within one of each other
+# Its clock leaf and reset net are those of the nearest reader flop whose nets have room for another
+# sink under the kit's fanout limit of 8 (refill_pending's have none).
 set chain0_flop {u_dump_reader.capture_i\[9\]$_DFF_PN0_}
+set leaf_flop {u_dump_reader.rd_addr\[6\]$_DFFE_PN0P_}
 spare slot_mark flop [list \
   D {net u_dump_reader.slot_mark_next} \
-  RESET_B [list pin $refill_pending RESET_B] \
-  CLK [list pin $refill_pending CLK] \
+  RESET_B [list pin $leaf_flop RESET_B] \
+  CLK [list pin $leaf_flop CLK] \
   SCE [list pin $refill_pending SCE] \
   SCD [list pin $chain0_flop SCD]] \
   Q u_dump_reader.slot_mark

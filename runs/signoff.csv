@@ -29,6 +29,21 @@ hpd_eco,setup_slack_ns,0.061314
 hpd_eco,synth_cells,49986
 hpd_eco,timed_endpoints,51332
 hpd_eco,wire_length_um,2.64287e+06
+hpd_metal,bench_record_interval_ps,639975
+hpd_metal,cell_area_um2,802072
+hpd_metal,core_area_um2,2.08933e+06
+hpd_metal,die_area_um2,2.22531e+06
+hpd_metal,die_aspect,1.59992
+hpd_metal,excepted_endpoints,25326
+hpd_metal,exceptions,48
+hpd_metal,hold_slack_ns,0.072365
+hpd_metal,max_delays_ns,7
+hpd_metal,period_ns,7
+hpd_metal,power_mw,55.3591
+hpd_metal,setup_slack_ns,0.05658
+hpd_metal,synth_cells,49965
+hpd_metal,timed_endpoints,51347
+hpd_metal,wire_length_um,2.66013e+06
 hpd_power,bench_record_interval_ps,639975
 hpd_power,cell_area_um2,785434
 hpd_power,core_area_um2,2.08933e+06
