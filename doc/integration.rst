@@ -13,7 +13,7 @@ chip.
 
 Every figure below names its run. The clock insertion table, the power
 breakdown and the IR drop come from run 14, the release 1.2 layout, which
-release 1.3 keeps within 0.2 ps of insertion and 0.01 mW of power (run 15);
+release 1.3 keeps within 0.3 ps of insertion and 0.03 mW of power (run 15);
 the README gives its other figures. The pin positions, supply straps and the
 current per strap were read from run 07's database and sign-off. The
 outline, the pin order and the supply grid are fixed by the flow's settings,

@@ -147,6 +147,15 @@ ideal. Hold before the clock tree is not meaningful and is not listed.
      - none (1,074 nets at resized and added cells and 166 neighbours rerouted)
      - 0 router and 0 KLayout markers, LVS clean, 0 antenna nets; SIGNOFF PASS (33 checks)
      - 49,388 placed cells: 893 resized, 3 hold delay cells added; power 55.33 mW (clock network 17.49 mW)
+   * - 15
+     - b6aba3b; release 1.3
+     - spare cells on run 14's final database (``make spare-cells``) and the reset fixes on six spares (``make metal-eco``), then ``make signoff --release`` on a clean checkout
+     - +0.057 / 0 (sign-off, func and capture)
+     - +0.428 (sign-off)
+     - +0.072 worst (func, capture and shift at fast)
+     - none (spare stage: 140 tie nets and 237 neighbours rerouted; metal stage: the 23 nets whose pins changed, every other net held)
+     - 0 router and 0 KLayout markers, LVS clean, 0 antenna nets; SIGNOFF PASS (hpd_spare 31 checks, hpd_metal 33 checks)
+     - 49,388 design cells and 910 spare cells (6 used); masks changed by the fix: Via1, Metal2, Via2, Metal3; power 55.36 (clock network 17.50 mW) mW
 
 From run 04 on, timing is extracted with the kit's nominal rules unless a row
 says otherwise; sign-off's slow corner takes 1.12 times that capacitance.
@@ -154,4 +163,4 @@ says otherwise; sign-off's slow corner takes 1.12 times that capacitance.
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_trees.rst``,
 ``04_first_route.rst``, ``05_second_route.rst``, ``06_third_route.rst``, ``07_fourth_route.rst``,
 ``08_fifth_route.rst``, ``09_sixth_route.rst``, ``10_seventh_route.rst``, ``11_release.rst``, ``12_functional_eco.rst``,
-``13_release_1_1.rst``, ``14_release_1_2.rst``.
+``13_release_1_1.rst``, ``14_release_1_2.rst``, ``15_release_1_3.rst``.

@@ -13,14 +13,55 @@ port on clk_reg.
 
 ![Placement by unit, run 11](runs/place.png)
 
+**Release 1.3 at commit b6aba3b: SIGNOFF PASS.** `SIGNOFF_ARGS=--release
+make signoff` on a clean checkout of b6aba3b gave SIGNOFF PASS for both of
+its configurations, `signoff/hpd_spare.toml` (31 checks passed) and
+`signoff/hpd_metal.toml` (33 checks passed), and passed all 14 own
+checks. Its build folder was run 15's, on which the release run reran no
+stage, and the hpd_spare and hpd_metal rows of runs/signoff.csv were recorded
+on that build by `--record` runs of their own (runs/15_release_1_3.rst). The
+targets table gives release 1.3, and every figure in this README comes from
+b6aba3b's build unless it names another run.
+
+Release 1.3 adds spare cells to release 1.2's layout and makes the dump
+reader's two open reset fixes in metal only (doc/plan.rst, Spare cells and
+Release 1.3 metal-only ECO):
+- `flow/spare_cells.tcl` puts 70 groups of 13 cells (770 spare logic cells,
+  2% of the 38,681 logic cells, and 140 tie cells) into fill space on a 10 by
+  7 grid, with no release 1.2 cell moved, resized or removed. That database
+  is release 1.3's base layers. `handoff/hpd_spares.txt` lists every spare
+  and whether it is used.
+- An rst_adc_n that lies wholly inside a clk_sys stop is now seen (E4), a
+  third rst_adc_n during the first slot's reads no longer ends its restart
+  mark (E2), and only the first slot after a restart is marked (D1, found by
+  the review of the change). The RTL and testbench changes are
+  `eco/rtl_reset.patch` and `eco/tb_reset.patch`, applied after release
+  1.1's.
+- `flow/metal_eco.tcl` maps the patch list `eco/metal_patch.tcl` onto six
+  spares (2 registers, OR2, NAND2, NOR2, MUX2) and changes connections only.
+  The 23 nets whose pins changed were routed with every other net held, so
+  the fix changes four masks, Via1, Metal2, Via2 and Metal3 (+3.0 mm of
+  wire, most of it the new register's scan link). Metal1, Via3 and every
+  layer above are unchanged.
+
+Against release 1.2, clk_sys setup at slow goes from +0.065 to +0.057 ns
+(the spare stage's rerouted neighbours), hold stays +0.072 ns, clk_sys
+insertion stays 2.642 ns (2.6424 against 2.6421) and skew 0.353 ns, and power goes
+from 55.33 to 55.36 mW (clock network 17.49 to 17.50 mW). The hand-off LEF, Liberty
+models and SDC files list the same pins and budgets in another order, since
+the final database is read from its DEF, and two budgets of func and capture
+count from another register near the domain's mean arrival.
+
 **Release 1.2 at commit 4eac11c: SIGNOFF PASS.** `SIGNOFF_ARGS=--release
 make signoff` on a clean checkout of 4eac11c gave SIGNOFF PASS (33 checks
 passed, `signoff/hpd_power.toml`) and passed all 13 own checks. Its build
 folder was run 14's, on which the release run reran no stage; the hpd_power
 rows of runs/signoff.csv in 4eac11c were recorded on that build by a
-`--record` run of their own (runs/14_release_1_2.rst). The targets table
-gives release 1.2, and every figure in this README comes from 4eac11c's
-build unless it names another run.
+`--record` run of their own (runs/14_release_1_2.rst). On run 15's build,
+`signoff/hpd_power.toml` still gives SIGNOFF PASS (32 checks, the hand-off
+views now being release 1.3's) on release 1.2's database, which the power
+recovery now rebuilds byte for byte, and `signoff/hpd_eco.toml` on release
+1.1's.
 
 Release 1.2 is a clock-tree power recovery on release 1.1's routed
 database, with release 1.1's function. Every one of release 1.1's 1,199
@@ -91,41 +132,42 @@ design review. The changes of release 1.1 are the patches in `eco/`.
 
 ## Targets
 
-Every figure is sign-off's (`signoff run signoff/hpd_power.toml`, run 14)
-unless the row names an own check. Placed cells: sign-off counts 49,441, the
-cell report 49,388; the cell report leaves out the 53 antenna diodes (its
-kinds table counts them apart).
+Every figure is sign-off's (`signoff run signoff/hpd_metal.toml`, run 15)
+unless the row names an own check. Spare cells are counted apart: sign-off
+counts 50,351 placed cells with the 910 spare cells and the 53 antenna
+diodes, the cell report 49,388 design cells.
 
-| Target | Specification | Release 1.2 (run 14) |
+| Target | Specification | Release 1.3 (run 15) |
 | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, `--release`, 33 checks passed |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, `--release`: hpd_spare 31 checks, hpd_metal 33 checks passed |
 | Record interval | 640 ns (639,000 to 641,000 ps) | 639,975 ps (bench `test=workload`) |
-| Setup, slow (1.08 V, 125 C), func / capture / shift | no violation | +0.065 / +0.065 / +2.420 ns |
+| Setup, slow (1.08 V, 125 C), func / capture / shift | no violation | +0.057 / +0.057 / +2.420 ns (release 1.2: +0.065 / +0.065 / +2.420) |
 | Setup, typical and fast (func) | no violation | +2.319 and +2.653 ns |
 | Hold, every mode and corner | no violation | +0.072 ns worst (func, capture and shift at fast) |
-| Insertion delay, pin to sinks, controller included (func and capture) | 2.7 ns or less | clk_sys 2.642 ns slow (1.129 fast), clk_adc 2.322, clk_reg 0.932 (clk_scan in capture 1.401), own clock report |
-| Skew per domain | 0.6 ns or less | clk_sys 0.353, clk_adc 0.159, clk_reg 0.062 ns at slow, the same per tree in shift, own clock report |
-| Register clock-pin slew | 150 ps at typical (sign-off) | 97.9 ps |
-| Power on the workload (own goals in `signoff/hpd_power.toml`) | clock network 18.0 mW, total 56.0 mW | 17.49 mW and 55.33 mW (release 1.1: 29.76 and 67.82 mW) |
-| Static IR drop | 3% or less per rail | 0.15% (1.78 mV) at 55.3 mW, fed at 72 TopMetal2 crossing points a net |
+| Insertion delay, pin to sinks, controller included (func and capture) | 2.7 ns or less; clk_sys no later than release 1.2's 2.642 ns (own goal) | clk_sys 2.642 ns slow (2.6424 against release 1.2's 2.6421, the goal taken at the report's 1 ps) and 1.129 fast, clk_adc 2.320, clk_reg 0.932 (clk_scan in capture 1.401), own clock report |
+| Skew per domain | 0.6 ns or less | clk_sys 0.353, clk_adc 0.156, clk_reg 0.062 ns at slow, the same per tree in shift, own clock report |
+| Register clock-pin slew | 150 ps at typical (sign-off) | 98.3 ps |
+| Power on the workload (own goals, release 1.2's) | clock network 18.0 mW, total 56.0 mW | 17.50 mW and 55.36 mW (release 1.2: 17.49 and 55.33 mW) |
+| Static IR drop | 3% or less per rail | 0.15% (1.78 mV) at 55.4 mW, fed at 72 TopMetal2 crossing points a net |
 | DRC, LVS, routing, antennas | no violation | 0 DRC markers, LVS clean, 0 router markers, no antenna net |
 | Outline (locked goals) | die 2,214,000 to 2,237,000 um2, aspect 1.59 to 1.61 | 1,886.88 x 1,179.36 um, 2,225,311 um2, aspect 1.5999 |
-| Size | about 33,000 placed cells | 49,388 placed (38,681 logic cells by sign-off's count) at H = 4; doc/plan.rst breaks down the cells the flow adds |
+| Size | about 33,000 placed cells | 49,388 design cells (38,567 logic cells by sign-off's count of release 1.3's synthesis) at H = 4, and 910 spare cells; doc/plan.rst breaks down the cells the flow adds |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% lines, 99.3% branches; 93% of all and 95% of control mutants caught |
-| Power recovery (own goals in `signoff/hpd_power.toml`) | only the clock buffers change size; function of release 1.1 | equivalence 6 of 6 against release 1.1's synthesis; frozen 5 of 5; 893 resized, 3 added, 0 moved or removed, 1,211 nets rerouted |
-| Scan shift through every chain | every chain shifts its length | PASS, 25 of 25 shifts (8 chains, 5,515 scan flops) |
+| Spare cells (own goals in `signoff/hpd_spare.toml`) | a metal-only fix possible; about 2% of the logic cells | 70 groups, 770 logic and 140 tie cells; frozen 5 of 5 against release 1.2; 910 added, 0 moved, resized or removed, 376 nets rerouted |
+| Metal-only fix (own goals in `signoff/hpd_metal.toml`) | connections only; Metal4 and up held | equivalence against release 1.3's synthesis; frozen 11 of 11 against the spare-cell database (base layers, ports, pins, pin order, outline, Via3 to TopMetal1); 0 cells added, removed, moved or resized; 23 nets rerouted; masks changed: Via1, Metal2, Via2, Metal3 |
+| Scan shift through every chain | every chain shifts its length | PASS, 25 of 25 shifts (8 chains, 5,517 scan flops; the 138 free spare flops are off the chains), and the broken-chain bad input rejected |
 | Control outputs after reset (RTL, synthesized, final and hand-off netlists) | none unknown | PASS on all four |
 | OCC pulses, synthesized netlist and routed netlist with SDF at slow and fast | two full-width pulses per trigger, no runt, no edge while scan_en settles | PASS on the synthesized netlist, both bad inputs rejected; PASS on the routed netlist, 1,553 of 1,553 checks at slow and at fast |
-| Clock report (insertion, skew, SRAM branches; func, capture, shift) | all pass | PASS, 54 passed, 0 failed |
-| Floorplan and scan settings on the final database | macros, pins, keep-outs, layers, 8 chains | PASS, check_floorplan: 0 failures |
+| Clock report (insertion, skew, SRAM branches; func, capture, shift) | all pass | PASS, 54 passed, 0 failed, after its two bad inputs and a clk_sys insertion limit 1 ps under the tree, which it rejects |
+| Floorplan and scan settings on the final database | macros, pins, keep-outs, layers, 8 chains | PASS, check_floorplan: 0 failures (clk_sys chains 732, 732, 733, 732, 732) |
 | Hand-off views and their checks | all pass | PASS, 11 passed, 0 failed |
 
 ## Hand-off views
 
 `make handoff` builds them from the final database into `build/handoff/`,
 and `make signoff` builds them first. The LEF, both Liberty models, the three
-SDC files and the pin order are also committed under `handoff/`, and sign-off
-holds them equal to the ones just built.
+SDC files, the pin order and the spare list are also committed under
+`handoff/`, and sign-off holds them equal to the ones just built.
 
 | View | File |
 | --- | --- |
@@ -136,6 +178,7 @@ holds them equal to the ones just built.
 | Parasitics at slow and fast | `hpd_slow_1p08V_125C.spef`, `hpd_fast_1p32V_m40C.spef` |
 | Constraints of each mode, standing alone | `hpd_func.sdc`, `hpd_shift.sdc`, `hpd_capture.sdc` |
 | Pin order, from the layout | `hpd_pin_order.txt` |
+| Spare cells: group, cell, place, nearest clock domain, free or used (generated by `flow/spare_list.tcl`) | `hpd_spares.txt` |
 
 Each view is checked by `tests/handoff/check_views.sh`: the LEF read back
 against the DEF, each model around the block against the flat layout (within
@@ -145,6 +188,14 @@ clock-to-output arc; doc/integration.rst gives the chip owner the outline,
 pins, supply, clocks, budgets, resets, test modes, power and what is open.
 
 ## Closed and open
+
+Closed in release 1.3: spare cells in the base layers with their hand-off
+list; E4 and E2, with the review's D1, by a metal-only change on four masks,
+closed by the runs `test=reset_adc` (its stop, third-reset and backlog
+sweeps), which fail on release 1.2's function and pass on release 1.3's RTL
+and netlists (doc/design_review.rst); the integration notes' rule on clk_sys
+during rst_adc_n, which release 1.3 no longer needs; the .odb rebuild of
+release 1.2 (the power recovery's wire order, now by name).
 
 Closed in release 1.2: the clock network's power, below its goal, with
 setup, hold, insertion, skew and clock slew within the limits; the shift
@@ -158,27 +209,25 @@ and 5% OCV; electrical limits at every SRAM pin; antennas; clock insertion
 and skew; the crossings; every own check listed above.
 
 Open:
-- The detailed router rerouted 166 nets whose pins did not change around the
-  power recovery's 1,074 nets (16 of them clock nets), so the stage does not
-  keep every other wire (runs/14_release_1_2.rst). The same held for six nets
-  in release 1.1's functional ECO. No cell outside the resize moved.
+- The spare-cell stage's detailed router moved 237 neighbouring nets around
+  the 140 tie nets (+11.9 mm), which cost 8 ps of clk_sys setup at slow and
+  0.3 ps of clk_sys insertion (2.6421 to 2.6424 ns, reported as 2.642 ns).
+  Holding every other net, as the metal stage does, left the new cells' pins
+  unreachable (runs/15_release_1_3.rst).
+- Nets that the metal stage cut keep a dangling Metal3 and Metal4 stub where
+  they had reached the pin they left on Metal4, since removing it would change
+  Metal4; each branch joins its parent at an old pin, which so has two vias
+  of the same net, or a short Metal2 link where they stood too close.
+- The power recovery's detailed router rerouted 166 nets whose pins did not
+  change (16 of them clock nets), and release 1.1's functional ECO six
+  (runs/14_release_1_2.rst).
 - clk_sys insertion at slow is 2.642 ns, 4 ps later than release 1.1's
-  2.638 ns that the power recovery's plan aimed to keep, because the kept
-  groups' nets were among the rerouted neighbours; 58 ps remain to 2.7 ns.
+  2.638 ns; 58 ps remain to 2.7 ns.
 - The plan's double-width, double-spacing clock trunk is not used. Four
   attempts left trunk nets unconnected in the ECO's detailed routing (runs 04
   and 05, and side runs on the trees of runs 08 and 09); the trees meet the
   insertion and skew limits at the default width. Listed in `signoff/pending`
   as the own row `clock_trunk`.
-- From the review of the reader change: a third rst_adc_n during the first
-  slot after the restart leaves that slot's last lanes unmarked (E2, minor),
-  and an rst_adc_n wholly inside a clk_sys stop is never seen, so the FIFO
-  stops until rst_sys_n (E4, serious, older than release 1.1; the
-  integration notes give the rule that avoids it).
-- A clean rebuild reproduces releases 1.0 and 1.1 byte for byte, and release
-  1.2's DEF, netlist, parasitics and GDS (but for time stamps), but not its
-  .odb files, which differ inside from the power recovery's first round on
-  (runs/14_release_1_2.rst); the cause was not traced.
 - Three mutants survive, with the reasons in doc/verification.rst; one of
   them (the write-back correction) is equivalent at every port.
 - The shift-mode hold stage still spends the crossings' func budget (run 09
@@ -195,15 +244,15 @@ Open:
 | Path | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file; `hpd_pkg.sv` sets `HARMONICS` |
-| `tb/` | self-checking top-level testbench (12 runs) |
+| `tb/` | self-checking top-level testbench (12 runs), as release 1.0 froze it |
 | `model/` | bit-exact reference model, its unit tests and the case generator |
 | `constraints/` | SDC by mode (func, shift, capture) |
-| `flow/` | synthesis settings and the Tcl stages, synthesis to the ECOs, the power recovery and its size table; `flow/handoff/` writes the views |
+| `flow/` | synthesis settings and the Tcl stages, synthesis to the ECOs, the power recovery and its size table, the spare cells, the metal-only ECO and its held routing; `flow/handoff/` writes the views |
 | `tests/` | flow, simulation and view checks, and in `tests/cases/` their inputs and bad inputs |
-| `scripts/` | `make signoff` driver, GDS stream, pictures, wire RC calibration, endpoint tables |
-| `signoff/` | sign-off configurations of release 1.0 (`hpd.toml`), 1.1 (`hpd_eco.toml`) and 1.2 (`hpd_power.toml`), the shared part, locked limits and the pending list |
-| `eco/` | release 1.1's RTL and testbench patches, its design file and the ECO patch list |
-| `handoff/` | the committed hand-off views |
+| `scripts/` | `make signoff` driver, GDS stream, pictures, wire RC calibration, endpoint tables, the DEF splice of the metal-only ECO |
+| `signoff/` | sign-off configurations of release 1.0 (`hpd.toml`), 1.1 (`hpd_eco.toml`), 1.2 (`hpd_power.toml`) and 1.3 (`hpd_spare.toml` for the base layers, `hpd_metal.toml`), the shared part, locked limits and the pending list |
+| `eco/` | the RTL and testbench patches of release 1.1 (`rtl.patch`, `tb.patch`) and 1.3 (`rtl_reset.patch`, `tb_reset.patch`), their design files, and the patch lists of the functional ECO (`patch.tcl`) and the metal-only ECO (`metal_patch.tcl`) |
+| `handoff/` | the committed hand-off views and the spare list |
 | `doc/` | interface specification, plan, design review, verification, model, integration notes |
 | `runs/` | run table, run records, pictures, `signoff.csv` |
 
@@ -221,11 +270,12 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's unit tests and the case check, `signoff run signoff/hpd_eco.toml
---only lock,design,bench,coverage,mutants` on release 1.1's RTL and testbench
+It runs the model's unit tests and the case check, `signoff run signoff/hpd_metal.toml
+--only lock,design,bench,coverage,mutants` on release 1.3's RTL and testbench
 (SIGNOFF PARTIAL, since `--only` leaves checks out), the four-state reset and
-clock-controller simulations, the flow through placement with its checks,
-and `signoff run --early` on the placed database (about 13 minutes).
+clock-controller simulations on release 1.3's RTL and synthesis, the flow
+through placement with its checks, and `signoff run --early` on the placed
+database (about 13 minutes).
 
 `make gds` builds the block to `build/flow/final.gds` through the stages
 synth, floorplan, scan, pdn, place, cts, grt, hold, route and two ECO rounds,
@@ -239,8 +289,10 @@ the cell breakdown and the pictures, one summary line each in
 `build/signoff/summary.txt`. In run 13 the stages, release 1.0's and the
 functional ECO, took 70 minutes at 8 threads from an empty build folder; the
 power recovery adds 17 minutes (run 14), the sign-off about 30 minutes and
-the own checks 17 minutes. A `--release` run
-refuses `--record`, so runs/signoff.csv is written by a run of its own.
+the own checks 17 minutes; the spare-cell stage takes 7 minutes and the
+metal-only ECO 12 (run 15), and release 1.3 has two sign-off runs. A
+`--release` run refuses `--record`, so runs/signoff.csv is written by runs
+of their own.
 
 `make base` builds release 1.0 alone. `make func-eco eco-gds` applies
 `eco/rtl.patch` and `eco/tb.patch` to a copy in `build/eco/src`, synthesizes
@@ -248,8 +300,14 @@ it, and runs the functional ECO on release 1.0's final database into
 `build/eco/`. `make power-eco power-eco-gds` runs the power recovery on
 release 1.1's final database into `build/power_eco/`, and
 `make clock-power-plan` writes the resize alone for the plan's estimates.
-`make signoff` now judges release 1.2 (`signoff/hpd_power.toml`) and runs
-the own checks on `build/power_eco/`; `signoff/hpd_eco.toml` still judges
+`make spare-cells spare-gds` places the spare groups on release 1.2's final
+database into `build/spare/`, and `make metal-eco metal-gds` applies
+`eco/rtl_reset.patch` and `eco/tb_reset.patch` after release 1.1's patches
+in `build/metal_eco/src`, synthesizes that RTL (`make metal-synth`) and runs
+the metal-only ECO on the spare-cell database into `build/metal_eco/`.
+`make signoff` now judges release 1.3 (`signoff/hpd_spare.toml` and
+`signoff/hpd_metal.toml`) and runs the own checks on `build/metal_eco/`;
+`signoff/hpd_power.toml` still judges release 1.2, `signoff/hpd_eco.toml`
 release 1.1 and `signoff/hpd.toml` release 1.0.
 
 The block is flat, so sign-off timing is already flat across it.
