@@ -161,7 +161,9 @@ The clk_adc domain leaves reset at the second rising edge of clk_adc after
 ``rst_adc_n`` rises. The value at the pins at the third rising edge is
 sample 0, the next edge gives sample 1, and so on without gaps. Epoch e
 holds samples 64e to 64e + 63. An epoch counter (register ``ADC_EPOCH``)
-counts epochs from the reset.
+counts epochs from the reset. ``ADC_OVR_COUNT``, ``ADC_EPOCH`` and
+``DUMP_LOST_COUNT`` count a sample or an epoch at most 8 clk_adc cycles after
+it was at the pins.
 
 NCO and mixer
 -------------
@@ -177,8 +179,7 @@ of 1 to ``NCO_START`` makes a start pending. At the first epoch boundary
 after the write has landed in the clk_adc domain, every lane loads its shadow
 increment and offset and clears its accumulator, so the first sample of that
 epoch uses ``theta = ofs_k``. That epoch is marked as a restart (see the
-moving-average sections), and the pending bit clears. The start lands between
-the request and the acknowledge of the register write. The block's own
+moving-average sections), and the pending bit clears. The block's own
 epoch boundary lies at most 8 clk_adc cycles after the boundary at the pins,
 so a write whose request rises at least 8 cycles after an epoch's first
 sample was at the pins, and whose acknowledge comes before that epoch's last
@@ -228,16 +229,17 @@ the first epoch written after one or more epochs were not written.
 
 An epoch is not written, and ``DUMP_LOST_COUNT`` counts it, when all 32 slots
 hold unread epochs (which needs clk_sys to be stopped or held in reset) or
-while the FIFO restarts after a reset.
+when it ends after a clk_adc reset and before the clk_adc side has answered
+the restart. Epochs that a restart empties from the FIFO are not counted.
 
 Either domain's reset restarts the FIFO empty. The clk_sys side makes the
 request after its own reset ends, or at its next slot boundary after it has
 seen a clk_adc reset. When clk_sys was stopped for the whole clk_adc reset,
 that is the first slot boundary after clk_sys runs again. The request is
 held until the clk_adc side answers, so a reset of any length from the
-minimum up is seen. The clk_adc side answers at an epoch boundary, so an
-epoch's lanes are never split, clears its write pointer, and writes on from
-the next epoch. The clk_sys side reads nothing from the request until the
+minimum up is seen. The clk_adc side answers between two epochs' writes, so
+an epoch's lanes are never split, clears its write pointer, and writes on
+from the first epoch that ends after the answer. The clk_sys side reads nothing from the request until the
 answer. The first epoch written after the restart carries ``lost``.
 
 Moving-average sections
@@ -330,7 +332,7 @@ and their filling marks:
 
 .. code-block:: text
 
-   acquire = (not locked) or (lane 0 filling)
+   acquire = (not locked) or (lane 0 filling) or (lane 0 restart)
    tau_p   = 0 if acquire else wrap40(tau + rho)
    for k in 0 .. H-1:
        P     = (M_k * tau_p) >>> 4                 # harmonic cycles, 20 fraction bits
@@ -349,12 +351,15 @@ and their filling marks:
 
 An acquisition epoch sets the time from each lane in turn with gain 1, so
 each higher harmonic resolves its cycle count from the time given by the
-lanes below it, and nothing from before the restart is used. A restart (a
-reset, an NCO start or a write of a section length) refills every lane, so
-every epoch of the refill and the first one after it are acquisition epochs,
-whatever the lock state before. (With N = 1 in both sections no lane fills,
-and a locked combiner goes on tracking.) The firmware gains apply from the
-epoch after the first one with no filling lane.
+lanes below it, and nothing from before the restart is used. A reset or an
+NCO start refills both sections of every lane, and a length write refills its
+own section, and section 2 as well when the new N1 is above 1. Every epoch of
+a refill and the first one after it are acquisition epochs, whatever the lock
+state before. An epoch whose dump carries ``restart`` is an acquisition epoch
+even when no lane fills (N = 1 in both sections), because the NCO phases
+have moved. A length write moves no phase, so at N = 1 it starts no
+acquisition. The firmware gains apply from the epoch after the first one
+with no filling lane.
 
 A lane above lane 0 that restarts alone after a double error is filling while
 lane 0 is not. The epoch in which this starts is still tracked with the gains
@@ -373,7 +378,9 @@ Estimate record
 After the last lane, ``est_data`` takes ``{status[7:0], tau[39:0]}`` and
 ``est_valid`` is high for one clk_sys cycle. Records come one per epoch, in
 epoch order, so their mean interval is 640 ns. A record follows the last
-sample of its epoch at the pins by less than 1,500 ns.
+sample of its epoch at the pins by less than 1,500 ns, except for epochs kept
+in the FIFO across a clk_sys stop, which come out at least one every 600 ns
+until the records have caught up.
 
 .. list-table::
    :header-rows: 1
@@ -441,8 +448,8 @@ is set once any epoch has been written since reset. ``HIST_INDEX`` holds
 ``{slot[5:0], lane[2:0]}``. A read of ``HIST_DATA_LO`` reads the indexed
 record from its memory into a 64-bit holding register and returns bits
 31:0. A read of ``HIST_DATA_HI`` returns bits 63:32 of the holding register
-and advances the index to the next lane, and after lane H-1 to lane 0 of the
-next slot (modulo 64). So a frozen history is read by writing the index
+and advances the index to the next lane, and from lane H-1 or any higher lane
+to lane 0 of the next slot (modulo 64). So a frozen history is read by writing the index
 once and then reading LO and HI in turn. A record write by the combiner
 wins over the window's read of the same memory in the same cycle, and the
 read follows one cycle later. Reads while no freeze is in effect return the
@@ -457,10 +464,24 @@ The controller drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises
 clk_reg cycle, and ``reg_rdata`` then holds the read data (0 for a write)
 until the next acknowledge. A request is accepted when ``reg_req`` is high at
 a clk_reg edge and the port is idle, and the port accepts the next request
-only after it has seen ``reg_req`` low. Local registers answer in two cycles.
-Registers in the clk_sys and clk_adc banks cross a four-phase handshake with
-held address and data, and answer in about ten clk_reg cycles. An address
-that no register uses reads 0 and ignores writes, and is still acknowledged.
+only after it has seen ``reg_req`` low. A local register raises ``reg_ack``
+in the cycle after the edge that accepts the request, so the controller
+samples it at the second edge after that one. Registers in the clk_sys and
+clk_adc banks cross a four-phase handshake with held address and data. A bank
+register answers within 8 clk_reg cycles of the accepting edge while its
+domain's clock runs and the domain is out of reset, and a request for a bank
+whose clock is stopped or whose domain is in reset waits until it can be
+served. A bank write lands in its domain between the request and the
+acknowledge. An address that no register uses reads 0 and ignores writes,
+and is still acknowledged.
+
+``rst_reg_n`` does not break a transfer. A request held through it acts once
+and is acknowledged once, after the reset, and a request acknowledged before
+the reset is taken again only after ``reg_req`` has been low. No transfer
+starts while a bank still holds one, whatever its clock does, and every
+acknowledge comes from the bank's service of that transfer. A request that
+falls before its acknowledge (the controller reset together with the port)
+gets none, and its transfer still completes in the bank.
 
 Register map
 ~~~~~~~~~~~~
@@ -653,7 +674,7 @@ Where requests meet
    * - Window read without freeze
      - Returns the memory as it stands; a record of the epoch in flight may be old or new.
    * - Gain, scale or harmonic number written while an epoch is in flight
-     - Each lane step reads the lane's settings when it starts. A write that lands before lane k's step is used from that step, so one epoch can mix old and new values across lanes. Firmware that needs a clean change writes during filling, or accepts one mixed epoch.
+     - Each lane step reads the lane's settings when it starts. A write that lands before lane k's step is used from that step, so one epoch can mix old and new values across lanes. Firmware that needs a clean change writes during filling, or accepts one mixed epoch. A write acknowledged before the record of epoch n is sent is used by every lane of epoch n + 1.
    * - ``MA1_LENGTH`` or ``MA2_LENGTH`` written in mid-epoch
      - Every lane of that section restarts at its next sample. Lanes already done in the epoch kept the old N for that epoch.
    * - NCO shadow written in mid-epoch
@@ -692,11 +713,15 @@ stopped throughout.
      - sample and epoch counters, NCOs with their shadows and pending start, mixers, dump writer, clk_adc bank counters
      - The clk_sys side restarts the dump FIFO at its next slot boundary. The first epoch after the reset carries ``restart``, so every lane refills and the combiner acquires again. A request for the clk_adc bank is served after the reset ends.
    * - rst_reg_n
-     - the port's state, ``reg_ack``, ``reg_rdata``, SCRATCH
-     - A transfer already handed to the clk_sys or clk_adc bank completes there and is lost to the port. No other register changes.
+     - ``reg_ack``, ``reg_rdata``, SCRATCH
+     - A transfer under way completes and is answered after the reset (Register port). No other register changes.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``reg_ack`` stays low during ``rst_reg_n``, and a request held through the
-reset is accepted after it ends. After any reset the first records are
+reset, or raised for the first cycle after it, is served after it ends. The
+register port's handshake with the banks is cleared only while all three
+resets are low together, because a bank may still be finishing a transfer
+during any other reset. At power-up all three must therefore be low
+together for at least the minimum length. After any reset the first records are
 marked filling and acquire until both sections of every lane hold N new
 samples, then one record is marked acquire alone.

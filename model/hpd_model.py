@@ -255,8 +255,8 @@ class Combiner:
         self.rho = 0
         self.locked = False
 
-    def step(self, phases, filling, settings):
-        acquire = not self.locked or filling[0]
+    def step(self, phases, filling, settings, restart=False):
+        acquire = not self.locked or filling[0] or restart
         tau_p = 0 if acquire else wrap40(self.tau + self.rho)
         rho = self.rho
         lanes = []
@@ -415,7 +415,7 @@ class Model:
         for section in self.sections:
             section.advance()
 
-        acquire, lanes = self.combiner.step(result.phases, result.filling, settings)
+        acquire, lanes = self.combiner.step(result.phases, result.filling, settings, restart)
         status = 0
         if any(result.filling):
             status |= STATUS_FILLING

@@ -293,6 +293,21 @@ def test_filling_first_lane_restarts_a_locked_combiner():
     assert combiner.tau == fresh.tau and combiner.rho == 0 and not combiner.locked
 
 
+def test_restart_mark_restarts_a_locked_combiner():
+    settings = acquire_settings()
+    phases = lane_phases(0.2, settings.harmonics)
+    fresh = model.Combiner()
+    _, fresh_lanes = fresh.step(phases, [False] * settings.lanes, settings)
+    combiner = model.Combiner()
+    combiner.step(lane_phases(0.3, settings.harmonics), [False] * settings.lanes, settings)
+    assert combiner.locked
+    acquire, lanes = combiner.step(phases, [False] * settings.lanes, settings, restart=True)
+    assert acquire
+    assert lanes == fresh_lanes
+    assert abs(time_value(combiner.tau) - 0.2) < 1e-5
+    assert combiner.rho == 0 and combiner.locked
+
+
 def test_filling_later_lane_waits_for_the_next_epoch():
     settings = acquire_settings()
     phases = lane_phases(0.3, settings.harmonics)
