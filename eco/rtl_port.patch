@@ -185,7 +185,7 @@
  
    // held transfer flops, no reset
    always_ff @(posedge clk) begin
-@@ -93,58 +94,72 @@
+@@ -93,58 +94,74 @@
    assign target_rdata = adc_req ? adc_rdata : sys_rdata;
  
    // transfer sequence
@@ -193,7 +193,7 @@
 -    if (!rst_n) begin
 +  // It stands still while rst_reg_n is low. A request that falls while its
 +  // transfer is under way (the controller reset with the port) re-arms the
-+  // port, and that transfer then ends without an answer.
++  // port, and that transfer then ends without an answer, leaving reg_rdata.
 +  always_ff @(posedge clk or negedge handshake_rst_n) begin
 +    if (!handshake_rst_n) begin
        state <= IDLE;
@@ -277,17 +277,18 @@
 +    end else begin
 +      reg_ack <= 1'b0;
 +      if (state == DECODE && xfer_addr[7:6] == 2'b11) begin
-+        reg_ack <= !armed;
-+        reg_rdata <= xfer_we ? '0 : local_rdata;
-+        if (xfer_we && xfer_addr == SCRATCH_ADDR) begin
-+          scratch <= xfer_wdata;
++        if (!armed) begin
++          reg_ack <= 1'b1;
++          reg_rdata <= xfer_we ? '0 : local_rdata;
          end
 -        default: begin
 -          state <= IDLE;
--        end
++        if (xfer_we && xfer_addr == SCRATCH_ADDR) begin
++          scratch <= xfer_wdata;
+         end
 -      endcase
-+      end else if (state == WAIT_ACK && target_ack) begin
-+        reg_ack <= !armed;
++      end else if (state == WAIT_ACK && target_ack && !armed) begin
++        reg_ack <= 1'b1;
 +        reg_rdata <= xfer_we ? '0 : target_rdata;
 +      end
      end
