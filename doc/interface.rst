@@ -481,7 +481,9 @@ the reset is taken again only after ``reg_req`` has been low. No transfer
 starts while a bank still holds one, whatever its clock does, and every
 acknowledge comes from the bank's service of that transfer. A request that
 falls before its acknowledge (the controller reset together with the port)
-gets none, and its transfer still completes in the bank.
+gets none, and its transfer still completes in the bank. While all three
+resets are low together the handshake is cleared, and a transfer that the
+bank has not yet made is dropped without an acknowledge.
 
 Register map
 ~~~~~~~~~~~~

@@ -1131,6 +1131,111 @@ it is given. The last step reads the spliced DEF and writes the final
 database. Vias up to Metal4 and the Metal3 wires that they land on are never
 cut, so no mask above Via2 changes.
 
+Release 1.4 functional ECO
+--------------------------
+
+Release 1.4 mends two faults of release 1.3's function by a functional ECO on
+its routed database.
+
+The register port forgot across ``rst_reg_n`` what it had handed to a bank or
+answered. The clk_reg reset cleared the port's half of the four-phase
+handshake while the bank finished its half on its own clock, so a held
+request could act twice, an answered one could be taken again, and a
+transfer could start while a stopped bank still held the last one. The port
+now keeps the handshake (the state, ``armed``, ``sys_req``, ``adc_req`` and
+both acknowledge synchronizers) through ``rst_reg_n``. The handshake stands
+still during the reset, no transfer starts, and an acknowledge goes out only
+while the request that started the transfer is still held. Only a reset of
+all three domains clears the handshake, since only then is every bank idle.
+Its reset (``rst_handshake_n``) comes from the OR of the three active-low
+pins through a synchronizer of its own on clk_reg, ``u_rst_all``, which stays
+out of the scan chains like the domains' reset synchronizers.
+
+The combiner now acquires on an epoch whose dump carries ``restart`` even
+when no lane fills. With N = 1 in both sections an NCO start refilled no lane,
+and the combiner tracked the moved phases from the old prediction. Section 2
+now passes the restart mark on as section 1 does, the combiner keeps it with
+each lane's tag (``restart_entry``), and the head lane's mark joins the
+filling mark where ``acquire`` loads and where ``restart_waiting`` is set, so
+the prediction is cleared exactly as for a filling first lane.
+
+The RTL and testbench changes are ``eco/rtl_port.patch`` and
+``eco/tb_port.patch``, applied after release 1.3's patches in
+``build/port_eco/src``. ``flow/func_eco.tcl``, release 1.1's stage, applies
+the hand-written patch list ``eco/port_patch.tcl`` to release 1.3's final
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Kind
+     - Function
+   * - ``eco_rst_all_pin``
+     - or3
+     - the three buffered reset pins, low only while all three are low
+   * - ``u_rst_all.reset_stage1``, ``reset_stage2``
+     - dfrbpq_1
+     - the handshake's reset synchronizer, on a clk_reg leaf near ``u_rst_reg``
+   * - ``eco_rst_handshake``
+     - mux2
+     - ``rst_handshake_n``: the synchronizer, or the pins in test mode
+   * - ``eco_rst_handshake_buffer``
+     - buf_2
+     - the reset of the four acknowledge synchronizer flops
+   * - ``eco_start_reset``
+     - and2
+     - a held request with the port armed, and not in the clk_reg reset
+   * - ``eco_hold_idle``, ``eco_hold_decode``, ``eco_hold_wait``, ``eco_hold_sys_req``, ``eco_hold_adc_req``
+     - mux2
+     - each register's next value, or its own value during the clk_reg reset
+   * - ``eco_ack_owner``
+     - and2
+     - the next ``reg_ack`` while the request is held (synthesis keeps ``armed`` inverted)
+   * - ``eco_rdata_owner``
+     - and2
+     - the load of ``reg_rdata``: the answer's terms while the request is held, at every load of the old load, whose gate goes
+   * - ``eco_rdata_select``, ``eco_rdata_select_n``
+     - buf_2, inv
+     - the data select of ``reg_rdata``: the local word in DECODE for a local address, else the bank's, in place of not WAIT_ACK
+   * - ``u_ma_sec2.item_restart``, ``out_restart``
+     - sdfrbpq_1
+     - section 2's restart mark, loaded with the item and the output as in section 1
+   * - ``eco_item_restart_next``, ``eco_out_restart_next``
+     - mux2
+     - their loads, by section 2's accept and finish
+   * - ``u_combiner.restart_entry[0]`` to ``[3]``
+     - sdfrbpq_1
+     - the mark of each phase-buffer slot
+   * - ``eco_slot_0`` to ``eco_slot_2``, ``eco_load_0`` to ``eco_load_3``
+     - nor2, nor2b, and2, and3
+     - the load of slot k: the combiner admits a lane and ``tag_slot`` is k
+   * - ``eco_restart_entry_0`` to ``_3``
+     - mux2
+     - each slot's next mark
+   * - ``eco_head_restart``
+     - mux4
+     - the head slot's mark, by ``head_slot``
+   * - ``eco_acquire_restart``
+     - or2
+     - release 1.1's ``eco_acquire_unlocked`` or the mark, where ``acquire`` loads
+   * - ``eco_first_mark``
+     - or2
+     - the head lane filling or marked, at ``eco_first_filling``
+
+The load and data select of ``reg_rdata`` are built anew from the RTL's
+terms, although release 1.0's gates gave the same words in every state that
+the port reaches. Sign-off's equivalence check compares next states in every
+state of the registers, and where both DECODE and WAIT_ACK are set, which
+never happens, release 1.0's gates chose the bank's word and the patched
+RTL's synthesis the local one.
+
+The new registers of the data path take the clock leaf, scan enable and
+reset of the nearest flop of their domain with room on its nets and join its
+scan chain, as in release 1.1. ``make port-logic`` writes the patched netlist
+without layout, for the equivalence check's bad-patch cases
+(``tests/cases/port_patch_dropped.tcl``, ``tests/cases/port_patch_swapped.tcl``).
+
 Area recovery (release 2.0)
 ---------------------------
 

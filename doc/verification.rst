@@ -48,12 +48,16 @@ link bus exactly two edges behind and zero in reset, the register protocol
        The third asserts rst_adc_n with clk_sys running and stops clk_sys for three epochs 0 to 665 ns after it ends (20 trials), so that the first slots after the FIFO restart wait for the reader together. The refill after it must be exactly N1 + N2 - 2 filling records, so only the first slot is marked.
    * - ``test=reset_reg``
      - rst_reg_n alone: a write held across it, SCRATCH cleared, first-cycle access, records unchanged, both banks unchanged
+   * - ``test=reset_reg``, continued in release 1.4 (``eco/tb_port.patch``)
+     - A SCRATCH read held after its acknowledge and changed to a SCRATCH write, and a ``HIST_DATA_HI`` read held after its acknowledge, each across rst_reg_n: no second acknowledge and no second action until ``reg_req`` has been low. A ``HIST_DATA_HI`` read of a frozen history held through rst_reg_n that falls after each edge from the second to the one before the acknowledge: exactly one acknowledge, after the reset, with the HI word, and ``HIST_INDEX`` advanced by one. clk_sys, then clk_adc, stopped at every clk_reg edge of a bank read or as ``reg_ack`` rises, with the read given up during an rst_reg_n inside the stop and a write raised for the first cycle after it: no acknowledge while the clock is stopped, the write lands once the clock runs, and ``reg_rdata`` never changes between acknowledges
    * - ``test=reset_min``
      - Random settings and traffic; each reset alone and all together, started at every clk_reg cycle of a write to each bank (52 trials); values old or new, never torn
    * - ``test=acquire``
      - Case ``acquire`` exactly (lanes at m = 1, 20, 21, 23, true time 0.3 cycles, section lengths 1 and 17), with a double error in section 1 after the acquisition: one record carries uncorrectable, ``ECC_MA1_DOUBLE`` reads 1, and every other bit of every record stays exact, because at N = 1 the restarted sum equals the normal one
    * - ``test=restart``
      - Shadow writes without effect until ``NCO_START``, refill after length writes of 8, 17 and 1, one start for a write near an epoch boundary, the case exact after the restart; then, at section lengths 1 and 2, ``NCO_START`` in each clk_reg cycle of the last quarter of an epoch at all four phases of the epochs against clk_reg (each set by a rst_adc_n): every start gives exactly one filling record
+   * - ``test=restart``, continued in release 1.4 (``eco/tb_port.patch``)
+     - Four tones at m = 1, 20, 21 and 23 (three cycles of each harmonic per epoch, phase 0.3 cycles, a few LSB of noise), acquired at N = 2, then both sections at N = 1 and ``NCO_START`` with offsets that move every phase to m times 0.2 cycles: the start epoch's record is an acquisition and reads 0.200 cycles (within 0.005), and so do the records after it
    * - ``test=fifo``
      - clk_sys stopped for 35 epochs: ``DUMP_LOST_COUNT``, the 32-epoch backlog in order, lost on the next record, one record per epoch again; in release 1.1's testbench also a second stop with ``NCO_START`` written after 34 epochs, so that the start applies in a dropped epoch: the first record after the drops carries lost, filling and acquire, and the refill is N1 + N2 - 2 records
    * - ``test=regs``

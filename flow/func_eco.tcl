@@ -1,10 +1,12 @@
-# Functional ECO: the patch list of eco/patch.tcl on release 1.0's routed database
+# Functional ECO: a patch list (ECO_PATCH) on a release's routed database in FLOW_BUILD, release 1.0's
+# unless ECO_START names another
 
 set flow_dir [file dirname [file normalize [info script]]]
 set constraints_dir [file normalize $flow_dir/../constraints]
 set build $::env(FLOW_BUILD)
 set eco_build $::env(ECO_BUILD)
 set patch_file $::env(ECO_PATCH)
+set start_name [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "release 1.0"}]
 source $flow_dir/settings.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/slack_report.tcl
@@ -25,7 +27,8 @@ if {!$logic_only} {
   read_spef -corner slow $build/final_slow.spef
   read_spef -corner fast $build/final_fast.spef
   write_slack_report $eco_build/reports/func_eco_before.rpt \
-    "Release 1.0 routed timing, mode func, extracted parasitics, 5% derates" [llength [$block getInsts]]
+    "Routed timing of [string totitle $start_name 0 0], mode func, extracted parasitics, 5% derates" \
+    [llength [$block getInsts]]
 }
 
 # Cells, pins and wires before the patch
@@ -54,9 +57,14 @@ set patch_nets {}
 set patch_targets [dict create]
 set patch_removed {}
 
-# The database keeps bus brackets in names escaped
+# The database keeps bus brackets in names escaped. A name may come escaped already (a new register
+# of a bus, created under its database name).
 proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
   if {$inst eq "NULL"} {
     error "func_eco: no instance $name"
   }
@@ -86,7 +94,7 @@ proc net_driver {net} {
 }
 
 # A source is {register NAME} (its Q net), {cell NAME} (a patch cell's output), {gate NAME} (the
-# output of a release 1.0 gate) or {net NAME}
+# output of a gate of the start database) or {net NAME}
 proc source_net {source} {
   lassign $source kind name
   switch $kind {
@@ -182,7 +190,7 @@ proc old_source_gate {name master pins old} {
   return $out
 }
 
-# A gate in front of PIN of the release 1.0 gate GATE, whose net must be EXPECTED's output; that
+# A gate in front of PIN of the start database's gate GATE, whose net must be EXPECTED's output; that
 # net becomes the source {old}
 proc patch_gate_input {gate pin expected name master pins} {
   set inst [find_inst $gate]
@@ -196,7 +204,7 @@ proc patch_gate_input {gate pin expected name master pins} {
   puts "func_eco: $gate/$pin moved from [$old getName] to $name"
 }
 
-# A gate that takes over every load of the release 1.0 gate GATE, whose output becomes the source {old}
+# A gate that takes over every load of the start database's gate GATE, whose output becomes the source {old}
 proc patch_gate_loads {gate name master pins} {
   set old [source_net [list gate $gate]]
   set loads {}
@@ -512,7 +520,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Changes against release 1.0
+# Changes against the start database
 set added {}
 set moved {}
 set resized {}
@@ -545,7 +553,7 @@ foreach name [dict keys $before] {
   }
 }
 set changes [open $eco_build/reports/func_eco_changes.rpt w]
-puts $changes "Functional ECO against release 1.0"
+puts $changes "Functional ECO against $start_name"
 puts $changes "cells added: [llength $added] ([join [lsort $added] {, }])"
 puts $changes "cells removed by the patch: [llength $swept] ([join [lsort $swept] {, }])"
 puts $changes "other cells removed: [llength $removed] ([join [lsort $removed] {, }])"

@@ -26,7 +26,7 @@ UNITS = [
     ("history", "#8c564b", r"u_history\."),
     ("link pass-through", "#9467bd", r"u_passthrough\."),
     ("register port and banks", "#e7ba52", r"(u_regport|u_sys_regs|u_adc_regs|u_bridge_sys|u_bridge_adc)\."),
-    ("clock control and resets", "#000000", r"(u_occ_sys|u_occ_adc|u_mux_reg|u_rst_sys|u_rst_adc|u_rst_reg)\."),
+    ("clock control and resets", "#000000", r"(u_occ_sys|u_occ_adc|u_mux_reg|u_rst_sys|u_rst_adc|u_rst_reg|u_rst_all)\."),
     ("SRAM tie-offs", "#393b79", r"(u_dump_i|u_dump_q|u_ma1|u_ma2|u_hist0|u_hist1)\."),
 ]
 FLOW_CELLS = ("added by the flow", "#d0d0d0")

@@ -56,23 +56,5 @@ build = "openroad -exit -no_init tests/cases/metal_eco_moved_spare.tcl"
 fails = "frozen"
 needs = ["build/metal_eco/final.odb", "build/spare/final.odb"]
 
-# Hand-off views, committed at the release and rebuilt by make handoff ahead of sign-off
-[[rebuilt]]
-committed = "handoff/hpd.lef"
-built = "build/handoff/hpd.lef"
-
-[[rebuilt]]
-committed = "handoff/hpd_*.lib"
-built = "build/handoff/hpd_*.lib"
-
-[[rebuilt]]
-committed = "handoff/hpd_*.sdc"
-built = "build/handoff/hpd_*.sdc"
-
-[[rebuilt]]
-committed = "handoff/hpd_pin_order.txt"
-built = "build/handoff/hpd_pin_order.txt"
-
-[[rebuilt]]
-committed = "handoff/hpd_spares.txt"
-built = "build/handoff/hpd_spares.txt"
+# The committed hand-off views are release 1.4's, so they are held equal to the build in
+# signoff/hpd_port.toml, not here.

@@ -229,7 +229,7 @@ if {[lindex [split $signal_layers -] end] ne "Metal5"} {
 
 # Scan flops: every flop but the OCC, clock-mux and reset-synchronizer flops, and the free spare
 # flops, whose scan enable stays on their group's tie-low net until a fix uses them
-set kept_patterns {u_occ_sys.* u_occ_adc.* u_mux_reg.* u_rst_sys.* u_rst_adc.* u_rst_reg.*}
+set kept_patterns {u_occ_sys.* u_occ_adc.* u_mux_reg.* u_rst_sys.* u_rst_adc.* u_rst_reg.* u_rst_all.*}
 set scan_count 0
 set spare_free 0
 foreach inst [$block getInsts] {

@@ -3,9 +3,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-# Release 2.0's flow unless CI_BUILD and CI_TARGETS name release 1.0's (build/flow, "place timing")
-build=${CI_BUILD:-build/area}
-targets=${CI_TARGETS:-area-place area-timing}
+# Release 1.0's flow, on which the released databases are built, unless CI_BUILD and CI_TARGETS name
+# release 2.0's (build/area, "area-place area-timing")
+build=${CI_BUILD:-build/flow}
+targets=${CI_TARGETS:-place timing}
 logs=$build/checks
 mkdir -p "$logs"
 passed=0
@@ -86,7 +87,7 @@ reject case_floorplan "fixed outline;oriented MX, not R0;does not lie west;on th
   $openroad_run tests/flow/check_floorplan.tcl
 
 # Early sign-off on the placed database
-run signoff_early signoff run "${SIGNOFF_CONFIG:-signoff/hpd_area.toml}" --early $build/place.odb
+run signoff_early signoff run "${SIGNOFF_CONFIG:-signoff/hpd.toml}" --early $build/place.odb
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

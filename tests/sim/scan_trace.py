@@ -19,7 +19,7 @@ OUTPUT_GATE = re.compile(r"sg13g2_and2_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_(s?lgcp)_\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"sg13g2_df")
-KEPT_PREFIXES = ("u_occ_sys.", "u_occ_adc.", "u_mux_reg.", "u_rst_sys.", "u_rst_adc.", "u_rst_reg.")
+KEPT_PREFIXES = ("u_occ_sys.", "u_occ_adc.", "u_mux_reg.", "u_rst_sys.", "u_rst_adc.", "u_rst_reg.", "u_rst_all.")
 
 
 def main():
