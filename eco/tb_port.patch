@@ -17,7 +17,7 @@
        #(adc_half_ns);
        clk_adc = 0;
        #(adc_half_ns);
-@@ -327,6 +328,8 @@
+@@ -327,10 +328,13 @@
    int stream_shift = 0;
    int stream_next_shift = 0;
    int stream_next_from = -1;
@@ -26,7 +26,13 @@
  
    initial generation_base[0] = 0;
  
-@@ -365,7 +368,9 @@
+-  always @(posedge clk_adc) begin : adc_log
++  // Cleared at the pin too, since clk_adc can be stopped for a whole reset.
++  always @(posedge clk_adc or negedge rst_adc_n) begin : adc_log
+     int sample;
+     if (!rst_adc_n) begin
+       adc_edges = 0;
+@@ -365,7 +369,9 @@
        stream_shift = stream_next_shift;
        stream_next_from = -1;
      end
@@ -37,7 +43,7 @@
        word = {3'b0, $urandom_range(63) == 0, 12'($urandom)};
      end else begin
        position = index - stream_shift;
-@@ -377,6 +382,19 @@
+@@ -377,6 +383,19 @@
      adc_data = word[11:0];
    end
  
@@ -57,7 +63,17 @@
    function automatic int overrange_at(int sample);
      if (sample < 0)
        return 0;
-@@ -530,28 +548,18 @@
+@@ -400,7 +419,8 @@
+   int mapped_epoch = -1;
+   bit verbose = 0;
+ 
+-  always @(posedge clk_sys)
++  // Cleared at the pin too, since clk_sys can be stopped for a whole reset.
++  always @(posedge clk_sys or negedge rst_sys_n)
+     sys_edges = rst_sys_n ? sys_edges + 1 : 0;
+ 
+   always @(negedge clk_sys) begin : sys_monitor
+@@ -530,28 +550,18 @@
                       record_ps[index] - epoch_end_ps[epoch]));
    endfunction
  
@@ -91,7 +107,7 @@
      compared++;
    endfunction
  
-@@ -628,6 +636,7 @@
+@@ -628,6 +638,7 @@
    int request_posedge = 0;
    int answer_cycles = 0;
    int ack_count = 0;
@@ -99,7 +115,7 @@
    logic [31:0] ack_data = 0;
    longint ack_ps = 0;
    bit ack_timed_out = 0;
-@@ -653,6 +662,7 @@
+@@ -653,6 +664,7 @@
          ack_before = 0;
        end else begin
          if (reg_ack) begin
@@ -107,7 +123,7 @@
            if (ack_before) begin
              fail("reg_ack high for more than one cycle");
            end else if (!request_pending) begin
-@@ -674,7 +684,8 @@
+@@ -674,7 +686,8 @@
          ack_before = reg_ack;
        end
        if (request_pending && rst_sys_n && rst_adc_n && rst_reg_n
@@ -117,7 +133,7 @@
          pending_cycles++;
          if (pending_cycles > TRANSFER_LIMIT_CYCLES) begin
            fail($sformatf("no reg_ack within %0d clk_reg cycles for address %02h", TRANSFER_LIMIT_CYCLES, reg_addr));
-@@ -814,6 +825,15 @@
+@@ -814,6 +827,15 @@
      end
    endtask
  
@@ -133,13 +149,14 @@
    task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                              output logic [31:0] read_data);
      port_acquire();
-@@ -2099,12 +2119,160 @@
+@@ -2099,12 +2121,239 @@
        backlog_trial(gap);
    endtask
  
-+  // clock stop trial values
++  // bank trial values
 +  localparam logic [31:0] VALUE_BEFORE = 32'h2003;
 +  localparam logic [31:0] VALUE_AFTER = 32'h479B;
++  localparam real OVERLAP_NS = 3.0;
 +
 +  // A HIST_DATA_HI read of slot 10 lane 0 with rst_reg_n falling three quarters of a cycle after the given
 +  // clk_reg rising edge after its acceptance. The request stays up through the reset, so it must act and be
@@ -283,6 +300,84 @@
 +    stopped_bank_trial(adc_bank, address, -1);
 +  endtask
 +
++  // A bank write handed over but not yet made, then all three resets low together with the controller reset
++  // too. The write must be dropped without an acknowledge, and the register keeps its reset value. In the
++  // long form the bank's clock is stopped from before the request until after a minimum-length reset. In the
++  // short form the bank is held in its own reset, and the other two resets fall just after a clk_reg rising
++  // edge, OVERLAP_NS before the bank's reset rises. The bank then sees the request within that clk_reg
++  // cycle, so the clear has to act on the reset pins rather than at the next clk_reg edge.
++  task automatic all_reset_trial(input bit adc_bank, input bit short_overlap);
++    logic [7:0] address = adc_bank ? ADDR_NCO_OFS + 8'(2 * (harmonics - 1)) : ADDR_GAIN_T + 8'(harmonics - 1);
++    logic [31:0] value;
++    int seen;
++    string clock_name = adc_bank ? "clk_adc" : "clk_sys";
++    string reset_name = adc_bank ? "rst_adc_n" : "rst_sys_n";
++    string what;
++    if (short_overlap)
++      what = $sformatf("write to %02h in %s, then all three resets for the last %0.0f ns of it", address,
++                       reset_name, OVERLAP_NS);
++    else
++      what = $sformatf("write to %02h with %s stopped, then all three resets", address, clock_name);
++    reg_write(address, VALUE_BEFORE);
++    port_acquire();
++
++    // bank unable to take the write
++    @(negedge clk_reg);
++    if (short_overlap) begin
++      #(reg_half_ns / 2.0);
++      move_off_edges(RESET_NS);
++      assert_resets(!adc_bank, adc_bank, 0);
++      @(negedge clk_reg);
++    end else if (adc_bank) begin
++      adc_clock_enable = 0;
++    end else begin
++      sys_clock_enable = 0;
++    end
++
++    // write handed over, then the resets
++    seen = acks_seen;
++    fork
++      transfer_now(1, address, VALUE_AFTER, value);
++      begin
++        if (short_overlap) begin
++          #(RESET_NS);
++          @(posedge clk_reg);
++          #1.0;
++          move_off_edges(OVERLAP_NS);
++          assert_resets(adc_bank, !adc_bank, 1);
++          withdraw_request();
++          #(OVERLAP_NS);
++          if (adc_bank)
++            rst_adc_n = 1;
++          else
++            rst_sys_n = 1;
++        end else begin
++          repeat (4)
++            @(negedge clk_reg);
++          #(reg_half_ns / 2.0);
++          move_off_edges(RESET_NS);
++          assert_resets(1, 1, 1);
++          withdraw_request();
++        end
++        #(RESET_NS);
++        move_off_edges(0.0);
++        release_resets();
++      end
++    join
++
++    // clock again, no answer, no write
++    repeat (2)
++      @(negedge clk_reg);
++    adc_clock_enable = 1;
++    sys_clock_enable = 1;
++    repeat (16)
++      @(negedge clk_reg);
++    port_release();
++    if (acks_seen != seen)
++      fail($sformatf("%s: %0d acknowledges for the dropped write", what, acks_seen - seen));
++    reg_expect(address, reset_value(address), what);
++  endtask
++
    task automatic run_reset_reg();
      int acquired;
      int index;
@@ -294,7 +389,7 @@
      prologue("workload", acquired);
      reg_write(ADDR_SCRATCH, pattern);
      reg_expect(ADDR_SCRATCH, pattern, "SCRATCH");
-@@ -2145,6 +2313,42 @@
+@@ -2145,6 +2394,48 @@
      wait_case_record(compared + 4, "records across rst_reg_n", index);
      if (compare_state != COMPARE_RUN && compare_state != COMPARE_DONE)
        fail("the record comparison stopped across rst_reg_n");
@@ -330,6 +425,12 @@
 +    compare_latency = 0;
 +    stopped_bank_sweep(0, ADDR_GAIN_T + 8'(harmonics - 1));
 +    stopped_bank_sweep(1, ADDR_NCO_OFS + 8'(2 * (harmonics - 1)));
++
++    // all three resets across a bank write
++    for (int form = 0; form < 2; form++) begin
++      all_reset_trial(0, form);
++      all_reset_trial(1, form);
++    end
 +    wait_epochs(8);
 +    restart_mapping();
 +    latency_check = 1;
@@ -337,7 +438,7 @@
    endtask
  
    // random state and reset sweep
-@@ -2296,6 +2500,89 @@
+@@ -2296,6 +2587,89 @@
      end
    endtask
  
@@ -427,7 +528,7 @@
    task automatic run_restart();
      int acquired;
      int start_epoch;
-@@ -2349,6 +2636,7 @@
+@@ -2349,6 +2723,7 @@
      wait_case_record(case_length1 + case_length2 + 1, "after the restart", index);
      reg_expect(ADDR_NCO_START, 0, "NCO_START after the start applied");
      start_at_boundaries();
