@@ -357,7 +357,8 @@ set removed_fill {}
 source $patch_file
 
 # Scan chains: the first flop of each chain and each chain's length. A flop shifts from the flop whose
-# Q reaches its SCD through buffers or delay cells at most, or from a port.
+# Q reaches its SCD through buffers or delay cells at most, or from a port. A spare flop, whose SCD is
+# tied, is on no chain.
 proc scan_chains {} {
   set previous [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -372,13 +373,16 @@ proc scan_chains {} {
         break
       }
       set master [[$driver getMaster] getName]
-      if {[string match sg13g2_sdf* $master]} {
+      if {[string match sg13g2_sdf* $master] || [string match sg13g2_tie* $master]} {
         break
       }
       if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
         error "func_eco: [$inst getName] shifts from [$driver getName] ($master)"
       }
       set net [pin_net $driver A]
+    }
+    if {$driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      continue
     }
     dict set previous $inst $driver
   }
