@@ -387,17 +387,24 @@ $(PORT_BUILD)/synth.v: $(PORT_STAMPS)/synth
 	cp $(PORT_BUILD)/orfs/reports/ihp-sg13g2/hpd/base/synth_stat.txt $(PORT_BUILD)/reports/synth_stat.txt
 	cp $(PORT_BUILD)/orfs/results/ihp-sg13g2/hpd/base/1_2_yosys.v $@
 
-# The patch list eco/port_patch.tcl on release 1.3's final database with flow/func_eco.tcl
+# The patch list eco/port_patch.tcl on release 1.3's final database with flow/func_eco.tcl. That
+# database was read back from DEF and holds no global-route guides, so it gets the spare-cell stage's
+# first (flow/eco_guides.py, into build/port_eco/start with release 1.3's parasitics).
 $(PORT_STAMPS)/port_eco: $(METAL_BUILD)/final.odb FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" build/metal_eco/final.odb build/metal_eco/final_slow.spef \
-	  build/metal_eco/final_fast.spef eco/port_patch.tcl flow/func_eco.tcl flow/eco_procs.tcl flow/corners.tcl \
-	  flow/slack_report.tcl flow/settings.tcl flow/routed_slack.tcl flow/spare_list.tcl scripts/def_net_changes.py \
-	  constraints/hpd_common.sdc constraints/hpd_func.sdc constraints/hpd_shift.sdc $(KIT_VIEWS) $(FAST_VIEWS)
+	  build/metal_eco/final_fast.spef build/spare/final.odb eco/port_patch.tcl flow/eco_guides.py flow/func_eco.tcl \
+	  flow/eco_procs.tcl \
+	  flow/corners.tcl flow/slack_report.tcl flow/settings.tcl flow/routed_slack.tcl flow/spare_list.tcl \
+	  scripts/def_net_changes.py constraints/hpd_common.sdc constraints/hpd_func.sdc constraints/hpd_shift.sdc \
+	  $(KIT_VIEWS) $(FAST_VIEWS)
 port-eco: $(PORT_BUILD)/final.odb
 $(PORT_BUILD)/final.odb: $(PORT_STAMPS)/port_eco
-	mkdir -p $(PORT_BUILD)/reports
-	FLOW_BUILD=$(CURDIR)/$(METAL_BUILD) ECO_BUILD=$(PORT_BUILD) ECO_PATCH=eco/port_patch.tcl ECO_START="release 1.3" \
-	  /usr/bin/time -f "port_eco %e s" -o $(PORT_BUILD)/reports/port_eco.time \
+	mkdir -p $(PORT_BUILD)/reports $(PORT_BUILD)/start
+	GUIDES_FROM=$(METAL_BUILD) GUIDES_SOURCE=$(SPARE_BUILD) GUIDES_TO=$(PORT_BUILD)/start \
+	  openroad -python -no_splash -exit flow/eco_guides.py > $(PORT_BUILD)/eco_guides.log 2>&1
+	cp $(METAL_BUILD)/final_slow.spef $(METAL_BUILD)/final_fast.spef $(PORT_BUILD)/start/
+	FLOW_BUILD=$(CURDIR)/$(PORT_BUILD)/start ECO_BUILD=$(PORT_BUILD) ECO_PATCH=eco/port_patch.tcl ECO_START="release 1.3" \
+	  ECO_ANTENNA_PREFIX=port_antenna_ /usr/bin/time -f "port_eco %e s" -o $(PORT_BUILD)/reports/port_eco.time \
 	  $(OPENROAD) flow/func_eco.tcl > $(PORT_BUILD)/port_eco.log 2>&1
 	python3 scripts/def_net_changes.py $(METAL_BUILD)/final.def $(PORT_BUILD)/final.def $(PORT_BUILD)/reports/port_eco_routing.rpt
 	SPARE_DB=$(PORT_BUILD)/final.odb SPARE_LIST=$(PORT_BUILD)/spare_list.txt SPARE_REACH=$(PORT_BUILD)/reports/spare_reach.rpt \

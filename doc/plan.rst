@@ -1232,7 +1232,14 @@ RTL's synthesis the local one.
 
 The new registers of the data path take the clock leaf, scan enable and
 reset of the nearest flop of their domain with room on its nets and join its
-scan chain, as in release 1.1. ``make port-logic`` writes the patched netlist
+scan chain, as in release 1.1. Release 1.3's final database was read back
+from DEF and holds no global-route guides, and without them the detailed
+router left 48 shorts on Metal2 between the new pins' vias and neighbouring
+wires that it could not move (a trial stopped after eleven iterations). So
+``flow/eco_guides.py`` first copies each net's guides from the spare-cell
+database, whose routing release 1.3 kept but for the 23 nets of its fix, and
+the ECO starts from the result. Its antenna diodes are
+named ``port_antenna_*``, since release 1.1's are ``eco_antenna_*``. ``make port-logic`` writes the patched netlist
 without layout, for the equivalence check's bad-patch cases
 (``tests/cases/port_patch_dropped.tcl``, ``tests/cases/port_patch_swapped.tcl``).
 

@@ -222,3 +222,4 @@ patch_gate_input eco_first_filling B_N {gate _83240_} eco_first_mark sg13g2_or2_
   A {old}
   B {cell eco_head_restart}
 }
+

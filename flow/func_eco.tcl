@@ -7,6 +7,8 @@ set build $::env(FLOW_BUILD)
 set eco_build $::env(ECO_BUILD)
 set patch_file $::env(ECO_PATCH)
 set start_name [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "release 1.0"}]
+# Antenna diodes of a later ECO take a prefix of their own, since release 1.1's are named eco_antenna_*
+set antenna_prefix [expr {[info exists ::env(ECO_ANTENNA_PREFIX)] ? $::env(ECO_ANTENNA_PREFIX) : "eco_antenna_"}]
 source $flow_dir/settings.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/slack_report.tcl
@@ -518,7 +520,7 @@ detailed_route \
 
 # Antennas of the rerouted nets, in up to three rounds of diodes into fill
 set diodes [repair_eco_antennas $eco_build/reports/func_eco_antennas.rpt $eco_build/reports/func_eco_drc.rpt \
-  eco_antenna_ touched func_eco]
+  $antenna_prefix touched func_eco]
 
 filler_placement $fill_cells
 global_connect
