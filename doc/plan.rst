@@ -1183,6 +1183,9 @@ database:
    * - ``eco_rst_handshake_buffer``
      - buf_2
      - the reset of the four acknowledge synchronizer flops
+   * - ``eco_reset_reg``
+     - buf_1
+     - ``rst_reg_sync_n`` for the six new gates below, so that it drives no more than the kit's fanout limit of 8
    * - ``eco_start_reset``
      - and2
      - a held request with the port armed, and not in the clk_reg reset
@@ -1207,6 +1210,9 @@ database:
    * - ``u_combiner.restart_entry[0]`` to ``[3]``
      - sdfrbpq_1
      - the mark of each phase-buffer slot
+   * - ``eco_accept``, ``eco_tag_slot1``
+     - buf_1
+     - the combiner's admit and ``tag_slot[1]`` for the slot decode, within the fanout limit
    * - ``eco_slot_0`` to ``eco_slot_2``, ``eco_load_0`` to ``eco_load_3``
      - nor2, nor2b, and2, and3
      - the load of slot k: the combiner admits a lane and ``tag_slot`` is k
@@ -1215,7 +1221,7 @@ database:
      - each slot's next mark
    * - ``eco_head_restart``
      - mux4
-     - the head slot's mark, by ``head_slot``
+     - the head slot's mark, by ``head_slot`` (bit 1 from its placement buffer, ``place14959``)
    * - ``eco_acquire_restart``
      - or2
      - release 1.1's ``eco_acquire_unlocked`` or the mark, where ``acquire`` loads
@@ -1238,8 +1244,9 @@ router left 48 shorts on Metal2 between the new pins' vias and neighbouring
 wires that it could not move (a trial stopped after eleven iterations). So
 ``flow/eco_guides.py`` first copies each net's guides from the spare-cell
 database, whose routing release 1.3 kept but for the 23 nets of its fix, and
-the ECO starts from the result. Its antenna diodes are
-named ``port_antenna_*``, since release 1.1's are ``eco_antenna_*``. ``make port-logic`` writes the patched netlist
+the ECO starts from the result. The DEF kept no global connection rules either, so the patch list adds
+them for the new cells' supply pins. Its antenna diodes are named
+``port_antenna_*``, since release 1.1's are ``eco_antenna_*``. ``make port-logic`` writes the patched netlist
 without layout, for the equivalence check's bad-patch cases
 (``tests/cases/port_patch_dropped.tcl``, ``tests/cases/port_patch_swapped.tcl``).
 

@@ -30,6 +30,11 @@
 # reg_rdata loaded only with an answer          eco_rdata_owner      and2(next reg_ack before the patch, Q of armed),
 #                                                                   in place of _76991_ at all its loads
 
+# Release 1.3's database was read back from DEF, which keeps no global connection rules, so the new
+# cells, diodes and fill would get no supply pins without these
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
 set reset_reference {u_rst_reg.reset_stage1$_DFF_PN0_}
 set armed {u_regport.armed$_DFFE_PN1P_}
 set state0 {u_regport.state[0]$_DFF_PN1_}
@@ -101,16 +106,20 @@ foreach flop $handshake_flops {
   $pin connect [source_net [list cell $source]]
 }
 
+# rst_reg_sync_n drives eleven pins at most with its six new loads behind a buffer
+patch_cell eco_reset_reg sg13g2_buf_1 {
+  A {gate _76057_}
+}
 patch_gate_input _42680_ B {gate _42679_} eco_start_reset sg13g2_and2_1 {
   A {old}
-  B {gate _76057_}
+  B {cell eco_reset_reg}
 }
 foreach {flop gate name} [list $state0 _42702_ eco_hold_idle $state1 _75027_ eco_hold_wait \
   $state2 _75000_ eco_hold_decode $sys_req _82181_ eco_hold_sys_req $adc_req _82179_ eco_hold_adc_req] {
   patch_gate_input $flop D [list gate $gate] $name sg13g2_mux2_1 [list \
     A0 [list register $flop] \
     A1 {old} \
-    S {gate _76057_}]
+    S {cell eco_reset_reg}]
 }
 patch_gate_input $reg_ack D {gate _42700_} eco_ack_owner sg13g2_and2_1 [list \
   A {old} \
@@ -185,8 +194,16 @@ patch_cell eco_out_restart_next sg13g2_mux2_1 [list \
   A1 [list register $out_restart] \
   S {gate _42773_}]
 
+# The slot decode takes tag_slot[1] and the admit through buffers of their own, and the mux takes
+# head_slot[1] from its placement buffer, to keep every driver within the kit's fanout limit of 8
+patch_cell eco_tag_slot1 sg13g2_buf_1 {
+  A {register u_combiner.tag_slot[1]$_DFFE_PN0P_}
+}
+patch_cell eco_accept sg13g2_buf_1 {
+  A {gate _43705_}
+}
 set tag_slot0 {register u_combiner.tag_slot[0]$_DFFE_PN0P_}
-set tag_slot1 {register u_combiner.tag_slot[1]$_DFFE_PN0P_}
+set tag_slot1 {cell eco_tag_slot1}
 # The registers are created under their database names, with the bus brackets escaped
 for {set slot 0} {$slot < 4} {incr slot} {
   patch_register "u_combiner.restart_entry\\\[$slot\\\]\$_DFFE_PN0P_" sg13g2_sdfrbpq_1 [list \
@@ -196,9 +213,9 @@ patch_cell eco_slot_0 sg13g2_nor2_1 [list A $tag_slot0 B $tag_slot1]
 patch_cell eco_slot_1 sg13g2_nor2b_1 [list A $tag_slot1 B_N $tag_slot0]
 patch_cell eco_slot_2 sg13g2_nor2b_1 [list A $tag_slot0 B_N $tag_slot1]
 for {set slot 0} {$slot < 3} {incr slot} {
-  patch_cell eco_load_$slot sg13g2_and2_1 [list A {gate _43705_} B [list cell eco_slot_$slot]]
+  patch_cell eco_load_$slot sg13g2_and2_1 [list A {cell eco_accept} B [list cell eco_slot_$slot]]
 }
-patch_cell eco_load_3 sg13g2_and3_1 [list A {gate _43705_} B $tag_slot0 C $tag_slot1]
+patch_cell eco_load_3 sg13g2_and3_1 [list A {cell eco_accept} B $tag_slot0 C $tag_slot1]
 for {set slot 0} {$slot < 4} {incr slot} {
   set entry "u_combiner.restart_entry\[$slot\]\$_DFFE_PN0P_"
   patch_cell eco_restart_entry_$slot sg13g2_mux2_1 [list \
@@ -212,7 +229,7 @@ patch_cell eco_head_restart sg13g2_mux4_1 {
   A2 {register u_combiner.restart_entry[2]$_DFFE_PN0P_}
   A3 {register u_combiner.restart_entry[3]$_DFFE_PN0P_}
   S0 {register u_combiner.head_slot[0]$_DFFE_PN0P_}
-  S1 {register u_combiner.head_slot[1]$_DFFE_PN0P_}
+  S1 {gate place14959}
 }
 patch_gate_input _83271_ B {cell eco_acquire_unlocked} eco_acquire_restart sg13g2_or2_1 {
   A {old}

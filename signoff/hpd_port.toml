@@ -13,18 +13,18 @@ gds = "build/port_eco/final.gds"
 [frozen]
 start = "build/metal_eco/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_rst_all.*", "u_ma_sec2.item_restart*", "u_ma_sec2.out_restart*", "u_combiner.restart_entry*"]
-reason = "the handshake's reset synchronizer and the six restart-mark registers join clk_reg and clk_sys leaves"
+except = ["u_rst_all.*", "u_ma_sec2.item_restart*", "u_ma_sec2.out_restart*", "u_combiner.restart_entry*", "_76991_"]
+reason = "the handshake's reset synchronizer and the six restart-mark registers join clk_reg and clk_sys leaves, and the old load gate of reg_rdata (_76991_) gave way to the patch's eco_rdata_owner"
 
-# Targets of the functional ECO: the patch's cells and its antenna diodes, and no other cell moved,
-# sized anew or removed
+# Targets of the functional ECO: the patch's 37 cells and its 7 antenna diodes, the one gate that the
+# patch replaces, and no other cell moved, sized anew or removed
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 44
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_moved"
