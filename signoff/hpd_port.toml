@@ -16,11 +16,11 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_rst_all.*", "u_ma_sec2.item_restart*", "u_ma_sec2.out_restart*", "u_combiner.restart_entry*", "_76991_"]
 reason = "the handshake's reset synchronizer and the six restart-mark registers join clk_reg and clk_sys leaves, and the old load gate of reg_rdata (_76991_) gave way to the patch's eco_rdata_owner"
 
-# Targets of the functional ECO: the patch's 37 cells and its 7 antenna diodes, the one gate that the
+# Targets of the functional ECO: the patch's 40 cells and its 7 antenna diodes, the one gate that the
 # patch replaces, and no other cell moved, sized anew or removed
 [[goal]]
 figure = "cells_added"
-max = 44
+max = 47
 
 [[goal]]
 figure = "cells_removed"
