@@ -106,6 +106,9 @@ its number in the draw.
    * - 103: ``hpd_moving_average`` line 144, ``out_valid`` inverted in section 2's ``finish``
      - survives
      - See below.
+   * - 97 (release 1.4's draw): ``u_rst_all.reset_stage2`` without its clear
+     - survives
+     - The handshake reset then comes one clk_reg edge late, which matters only when all three resets overlap for less than a clk_reg cycle and a bank leaves its own reset and takes a handed-over request within it. The short-overlap trial of ``test=reset_reg`` (a bank write handed over while its domain is in reset, the other two resets falling 3 ns before its reset rises) fails on a copy of the RTL with that change, but sign-off's mutant run reports the mutant surviving, and the cause was not found.
    * - 107: ``hpd_combiner`` line 186, ``stepping`` without reset
      - ``test=reset_sys``
      - A rst_sys_n inside a lane step leaves ``stepping`` set, and the combiner runs lane steps on the cleared state after the reset. They write an all-zero record into history slot 0 lane 0 before the first epoch starts. With a freeze requested through the reset, the first epoch writes nothing, so slot 0 keeps the zero record instead of the one from before the reset.

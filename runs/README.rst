@@ -165,6 +165,24 @@ ideal. Hold before the clock tree is not meaningful and is not listed.
      - none
      - not routed
      - 42,815 placed cells at placement, 46,319 and 787,112 um2 at global route with the 600 um wire limit
+   * - 17
+     - 33e4ca7; release 2.0 flow
+     - ``flow/area`` from synthesis to GDS with the 1,000 um wire limit at placement (71 min at 8 threads), sign-off ``--only`` on the working build
+     - -2.067 (sign-off, func and capture, a crossing bound from the register port)
+     - -1.708 (flow, the lane NCOs' carry chains)
+     - +0.058 func, +0.008 shift (sign-off, fast); shift recovery -1.286
+     - 0 router violations
+     - equivalence, crossings, DRC and LVS not run
+     - 45,506 placed cells, 765,089 um2; power 44.60 mW (clock network 14.95 mW); clk_sys insertion 2.808 ns, skew 0.632 ns in clk_adc and clk_reg (own clock report)
+   * - 18
+     - 474abaa; release 1.4
+     - releases 1.0 to 1.3 rebuilt from an empty build folder, then the functional ECO on release 1.3's database (``make port-eco``), ``signoff run signoff/hpd_port.toml --record``
+     - +0.057 / 0 (sign-off, func and capture)
+     - +0.428 (flow)
+     - +0.072 worst (func, capture and shift at fast)
+     - none (the 96 nets whose pins changed and their neighbours, 153 rerouted)
+     - 0 router and 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF PASS (hpd_port 32 checks, not a release run)
+     - 49,427 design cells and 910 spare cells; 40 cells and 7 diodes added, 1 gate replaced; power 55.43 (clock network 17.53) mW
 
 From run 04 on, timing is extracted with the kit's nominal rules unless a row
 says otherwise; sign-off's slow corner takes 1.12 times that capacitance.
@@ -172,4 +190,5 @@ says otherwise; sign-off's slow corner takes 1.12 times that capacitance.
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_trees.rst``,
 ``04_first_route.rst``, ``05_second_route.rst``, ``06_third_route.rst``, ``07_fourth_route.rst``,
 ``08_fifth_route.rst``, ``09_sixth_route.rst``, ``10_seventh_route.rst``, ``11_release.rst``, ``12_functional_eco.rst``,
-``13_release_1_1.rst``, ``14_release_1_2.rst``, ``15_release_1_3.rst``, ``16_release_2_0_trials.rst``.
+``13_release_1_1.rst``, ``14_release_1_2.rst``, ``15_release_1_3.rst``, ``16_release_2_0_trials.rst``,
+``17_release_2_0_first_route.rst``, ``18_release_1_4.rst``.

@@ -44,6 +44,21 @@ hpd_metal,setup_slack_ns,0.05658
 hpd_metal,synth_cells,49965
 hpd_metal,timed_endpoints,51347
 hpd_metal,wire_length_um,2.66013e+06
+hpd_port,bench_record_interval_ps,639975
+hpd_port,cell_area_um2,803004
+hpd_port,core_area_um2,2.08933e+06
+hpd_port,die_area_um2,2.22531e+06
+hpd_port,die_aspect,1.59992
+hpd_port,excepted_endpoints,25580
+hpd_port,exceptions,48
+hpd_port,hold_slack_ns,0.072365
+hpd_port,max_delays_ns,7
+hpd_port,period_ns,7
+hpd_port,power_mw,55.4274
+hpd_port,setup_slack_ns,0.05658
+hpd_port,synth_cells,50159
+hpd_port,timed_endpoints,51425
+hpd_port,wire_length_um,2.66907e+06
 hpd_power,bench_record_interval_ps,639975
 hpd_power,cell_area_um2,785434
 hpd_power,core_area_um2,2.08933e+06

@@ -11,27 +11,58 @@ A 144-bit link bus passes through on clk_sys with a latency of exactly two
 cycles, and firmware reaches the block through a request/acknowledge register
 port on clk_reg.
 
-![Placement by unit, run 11](runs/place.png)
+![Placement by unit with the spare groups, release 1.4 (run 18)](runs/18_place.png)
 
-**Release 2.0: in progress, not signed off.** Release 2.0 implements release
-1.3's function anew for the chip's next full-mask tape-out and recovers the
-cells and area that the release 1.x flow added (doc/plan.rst, Area recovery
-(release 2.0)). Its flow is `flow/area` (`make area-eco area-gds`, build
-folder build/area): synthesis of release 1.3's RTL with clock gates, release
-1.3's outline, pins and macro places, shared ties, the spare groups placed
-with the design, leaves sized by load before routing, and setup in shift
-repaired after global routing and after the hold stage. Its sign-off
-configuration is `signoff/hpd_area.toml`. The own check of clk_sys insertion
-against 2.642 ns misses (signoff/pending, `clock_insertion_area`), and no
-release run has been made yet, so release 1.3 stays the block's signed-off
-hand-off at b6aba3b; the hand-off targets of this commit build release 2.0's
-views, which are not committed yet. The runs so far are runs 16 and 17
-(runs/16_release_2_0_trials.rst, runs/17_release_2_0_first_route.rst). Run 17,
-the first routed layout (commit 33e4ca7), holds 45,506 placed cells with the
-spares (release 1.3: 50,351) and 765,089 um2 of cells (802,072), and sign-off
-reads 44.60 mW with 14.95 mW in the clock network (55.36 and 17.50); but its
-setup misses by 2.07 ns in func and capture and its reset trees by 1.29 ns
-in shift, and it is over the 762,000 um2 area goal.
+**Release 1.4: SIGNOFF PASS on run 18's build (not yet a `--release` run).** Release 1.4 mends two faults of release 1.3's
+function by a functional ECO on release 1.3's routed database (doc/plan.rst,
+Release 1.4 functional ECO), and is the block's hand-off:
+- The register port no longer forgets across `rst_reg_n` what it has handed
+  to a bank or answered. A request held through the reset acts once and is
+  acknowledged once, an answered request is not taken again until `reg_req`
+  has been low, and no transfer starts while a stopped bank still holds one.
+  Only a reset of all three domains clears the port's handshake, so at
+  power-up the three resets must be low together (interface specification,
+  Register port and Resets).
+- The combiner acquires on an epoch whose dump carries `restart` even when no
+  lane fills, so an NCO start with N = 1 in both sections reacquires instead
+  of tracking the moved phases from the old prediction (Combiner).
+
+The RTL and testbench changes are `eco/rtl_port.patch` and
+`eco/tb_port.patch`, applied after release 1.3's patches, and
+`flow/func_eco.tcl` applies the patch list `eco/port_patch.tcl`. Its sign-off
+configuration is `signoff/hpd_port.toml`. `signoff run signoff/hpd_port.toml
+--record` on run 18's build (runs/18_release_1_4.rst) gave SIGNOFF PASS (32
+checks passed; levels not applicable, record written to runs/signoff.csv),
+and every own check of `scripts/signoff.sh` passed on it. The run was made
+on the build of commit 474abaa, which the later commits change only in
+documents, records and pictures; `SIGNOFF_ARGS=--release make signoff` from
+a clean checkout, which also reruns releases 1.0 to 1.3's
+configurations, was not run. The targets table gives release 1.4, and the
+figures of this paragraph and the table come from run 18.
+
+Against release 1.3, the ECO adds 40 cells and 7 antenna diodes and replaces
+one gate, moves or resizes nothing, and routes 153 nets again (+8.8 mm of
+signal wire). clk_sys setup at slow stays +0.057 ns and hold +0.072 ns,
+power goes from 55.36 to 55.43 mW (clock network 17.50 to 17.53 mW), and the
+own clock report reads clk_sys insertion 2.631 ns (2.642 on release 1.3's
+extraction) and skew 0.353 ns. The hand-off Liberty models and SDC files
+changed in their figures and reference registers; the LEF, pin order and
+spare list did not. The block's reset rule changed for the chip: at power-up
+all three resets must be low together (doc/integration.rst, Resets).
+
+**Release 2.0: not released.** Release 2.0 implements release 1.3's function
+anew for a full-mask tape-out and recovers the cells that the release 1.x
+flow added (doc/plan.rst, Area recovery (release 2.0)). It does not carry
+release 1.4's mends. Its flow (`flow/area`, `make area-eco area-gds`, build
+folder build/area, `signoff/hpd_area.toml`) is outside `make signoff` and CI;
+its last routed layout is run 17 at commit 33e4ca7
+(runs/17_release_2_0_first_route.rst). That layout misses the specification's
+clock limits, with clk_sys insertion 2.808 ns at slow against 2.7 ns and skew
+0.632 ns in clk_adc and in clk_reg against 0.6 ns (own clock report), and
+fails sign-off on setup in func and capture (-2.067 ns), recovery in shift
+(-1.286 ns) and capture (-1.076 ns), setup in shift (-0.018 ns), 17 slew and
+33 capacitance pins, clock slew at two pins and its cell-area goal (765,089
+against 762,000 um2). Equivalence, crossings, DRC and LVS were not run on it.
 
 **Release 1.3 at commit b6aba3b: SIGNOFF PASS.** `SIGNOFF_ARGS=--release
 make signoff` on a clean checkout of b6aba3b gave SIGNOFF PASS for both of
@@ -39,9 +70,9 @@ its configurations, `signoff/hpd_spare.toml` (31 checks passed) and
 `signoff/hpd_metal.toml` (33 checks passed), and passed all 14 own
 checks. Its build folder was run 15's, on which the release run reran no
 stage, and the hpd_spare and hpd_metal rows of runs/signoff.csv were recorded
-on that build by `--record` runs of their own (runs/15_release_1_3.rst). The
-targets table gives release 1.3, and every figure in this README comes from
-b6aba3b's build unless it names another run.
+on that build by `--record` runs of their own (runs/15_release_1_3.rst),
+which gives release 1.3's figures; the figures of this paragraph and the next
+come from b6aba3b's build.
 
 Release 1.3 adds spare cells to release 1.2's layout and makes the dump
 reader's two open reset fixes in metal only (doc/plan.rst, Spare cells and
@@ -152,34 +183,30 @@ design review. The changes of release 1.1 are the patches in `eco/`.
 
 ## Targets
 
-Every figure is sign-off's (`signoff run signoff/hpd_metal.toml`, run 15)
-unless the row names an own check. Spare cells are counted apart: sign-off
-counts 50,351 placed cells with the 910 spare cells and the 53 antenna
-diodes, the cell report 49,388 design cells.
+Every figure is sign-off's (`signoff run signoff/hpd_port.toml --record`,
+run 18) unless the row names an own check or the flow. Spare cells are
+counted apart: the cell report counts 49,427 design cells on release 1.4's
+database, and 910 spare cells.
 
-| Target | Specification | Release 1.3 (run 15) |
+| Target | Specification | Release 1.4 (run 18) |
 | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, `--release`: hpd_spare 31 checks, hpd_metal 33 checks passed |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks passed (not a `--release` run) |
 | Record interval | 640 ns (639,000 to 641,000 ps) | 639,975 ps (bench `test=workload`) |
-| Setup, slow (1.08 V, 125 C), func / capture / shift | no violation | +0.057 / +0.057 / +2.420 ns (release 1.2: +0.065 / +0.065 / +2.420) |
-| Setup, typical and fast (func) | no violation | +2.319 and +2.653 ns |
+| Setup, slow (1.08 V, 125 C), func / capture / shift | no violation | +0.057 / +0.057 / +1.969 ns; typical and fast (func) +2.319 and +2.653 ns |
 | Hold, every mode and corner | no violation | +0.072 ns worst (func, capture and shift at fast) |
-| Insertion delay, pin to sinks, controller included (func and capture) | 2.7 ns or less; clk_sys no later than release 1.2's 2.642 ns (own goal) | clk_sys 2.642 ns slow (2.6424 against release 1.2's 2.6421, the goal taken at the report's 1 ps) and 1.129 fast, clk_adc 2.320, clk_reg 0.932 (clk_scan in capture 1.401), own clock report |
-| Skew per domain | 0.6 ns or less | clk_sys 0.353, clk_adc 0.156, clk_reg 0.062 ns at slow, the same per tree in shift, own clock report |
-| Register clock-pin slew | 150 ps at typical (sign-off) | 98.3 ps |
-| Power on the workload (own goals, release 1.2's) | clock network 18.0 mW, total 56.0 mW | 17.50 mW and 55.36 mW (release 1.2: 17.49 and 55.33 mW) |
-| Static IR drop | 3% or less per rail | 0.15% (1.78 mV) at 55.4 mW, fed at 72 TopMetal2 crossing points a net |
-| DRC, LVS, routing, antennas | no violation | 0 DRC markers, LVS clean, 0 router markers, no antenna net |
-| Outline (locked goals) | die 2,214,000 to 2,237,000 um2, aspect 1.59 to 1.61 | 1,886.88 x 1,179.36 um, 2,225,311 um2, aspect 1.5999 |
-| Size | about 33,000 placed cells | 49,388 design cells (38,567 logic cells by sign-off's count of release 1.3's synthesis) at H = 4, and 910 spare cells; doc/plan.rst breaks down the cells the flow adds |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% lines, 99.3% branches; 93% of all and 95% of control mutants caught |
-| Spare cells (own goals in `signoff/hpd_spare.toml`) | a metal-only fix possible; about 2% of the logic cells | 70 groups, 770 logic and 140 tie cells; frozen 5 of 5 against release 1.2; 910 added, 0 moved, resized or removed, 376 nets rerouted |
-| Metal-only fix (own goals in `signoff/hpd_metal.toml`) | connections only; Metal4 and up held | equivalence against release 1.3's synthesis; frozen 11 of 11 against the spare-cell database (base layers, ports, pins, pin order, outline, Via3 to TopMetal1); 0 cells added, removed, moved or resized; 23 nets rerouted; masks changed: Via1, Metal2, Via2, Metal3 |
-| Scan shift through every chain | every chain shifts its length | PASS, 25 of 25 shifts (8 chains, 5,517 scan flops; the 138 free spare flops are off the chains), and the broken-chain bad input rejected |
-| Control outputs after reset (RTL, synthesized, final and hand-off netlists) | none unknown | PASS on all four |
-| OCC pulses, synthesized netlist and routed netlist with SDF at slow and fast | two full-width pulses per trigger, no runt, no edge while scan_en settles | PASS on the synthesized netlist, both bad inputs rejected; PASS on the routed netlist, 1,553 of 1,553 checks at slow and at fast |
+| Insertion delay, pin to sinks, controller included (func and capture) | 2.7 ns or less; clk_sys no later than release 1.2's 2.642 ns (own goal) | clk_sys 2.631 ns slow and 1.126 fast, clk_adc 2.346, clk_reg 0.970 (clk_scan in capture 1.444), own clock report |
+| Skew per domain | 0.6 ns or less | clk_sys 0.353, clk_adc 0.156, clk_reg 0.095 ns at slow, own clock report |
+| Power on the workload (own goals, release 1.2's) | clock network 18.0 mW, total 56.0 mW | 17.53 mW and 55.43 mW (release 1.3: 17.50 and 55.36) |
+| Static IR drop | 3% or less per rail | 0.15% (1.78 mV) on VSS, 0.13% on VDD, at 55.4 mW |
+| DRC, LVS, routing, antennas | no violation | 0 DRC markers, LVS clean, 0 router violations, no antenna net |
+| Outline (locked goals) | die 2,214,000 to 2,237,000 um2, aspect 1.59 to 1.61 | 1,886.88 x 1,179.36 um, 2,225,311 um2, aspect 1.5999 (unchanged) |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% lines, 99.1% branches; 28 of 30 (93%) and 18 of 20 control mutants (90%) caught |
+| Functional ECO (own goals in `signoff/hpd_port.toml`) | the patch's cells only | equivalence against the synthesis of release 1.4's RTL; frozen against release 1.3 (ports, pins, pin order, outline, placement, clock tree but the new sinks); 40 cells added by sign-off's count (the flow's report: 40 patch cells and 7 antenna diodes), 1 removed (the gate that the patch replaces), 0 moved or resized; 153 nets rerouted |
+| Scan shift through every chain | every chain shifts its length | PASS, 25 of 25 shifts (8 chains, 5,523 scan flops; the 138 free spare flops are off the chains), and the broken-chain bad input rejected |
+| Control outputs after reset (RTL, synthesized, final and hand-off netlists) | none unknown | PASS on all four, and the partial-reset bad input rejected |
+| OCC pulses, synthesized netlist and routed netlist with SDF at slow and fast | two full-width pulses per trigger, no runt, no edge while scan_en settles | PASS on the synthesized netlist, both bad inputs rejected; PASS on the routed netlist, 1,553 of 1,553 checks |
 | Clock report (insertion, skew, SRAM branches; func, capture, shift) | all pass | PASS, 54 passed, 0 failed, after its two bad inputs and a clk_sys insertion limit 1 ps under the tree, which it rejects |
-| Floorplan and scan settings on the final database | macros, pins, keep-outs, layers, 8 chains | PASS, check_floorplan: 0 failures (clk_sys chains 732, 732, 733, 732, 732) |
+| Floorplan and scan settings on the final database | macros, pins, keep-outs, layers, 8 chains | PASS, check_floorplan: 0 failures (clk_sys chains 733, 733, 734, 734, 733) |
 | Hand-off views and their checks | all pass | PASS, 11 passed, 0 failed |
 
 ## Hand-off views
@@ -209,6 +236,13 @@ pins, supply, clocks, budgets, resets, test modes, power and what is open.
 
 ## Closed and open
 
+Closed in release 1.4: the register port's handshake across `rst_reg_n`
+(held requests served once, answered requests not taken again, no transfer
+while a stopped bank holds one) and acquisition on the restart mark at
+N = 1, closed by the runs `test=reset_reg` and `test=restart`, which fail on
+release 1.3's RTL and pass on release 1.4's RTL and netlists; eight false or
+missing statements of the interface specification.
+
 Closed in release 1.3: spare cells in the base layers with their hand-off
 list; E4 and E2, with the review's D1, by a metal-only change on four masks,
 closed by the runs `test=reset_adc` (its stop, third-reset and backlog
@@ -229,6 +263,16 @@ and 5% OCV; electrical limits at every SRAM pin; antennas; clock insertion
 and skew; the crossings; every own check listed above.
 
 Open:
+- Release 1.4 has no `--release` run yet, and releases 1.0 to 1.3's
+  configurations were not run again on run 18's build (their databases are
+  the earlier runs', rebuilt by the same stages).
+- Sign-off's mutant check reports the handshake reset's synchronizer with an
+  uncleared second stage (`u_rst_all.reset_stage2`) as a survivor. The mutant
+  changes behaviour only when all three resets overlap for less than a
+  clk_reg cycle; the short-overlap trial of `test=reset_reg` fails on a copy
+  of the RTL with that change, but not in sign-off's mutant run, and why was
+  not found (doc/verification.rst).
+- Release 2.0 is not released (its paragraph above).
 - The spare-cell stage's detailed router moved 237 neighbouring nets around
   the 140 tie nets (+11.9 mm), which cost 8 ps of clk_sys setup at slow and
   0.3 ps of clk_sys insertion (2.6421 to 2.6424 ns, reported as 2.642 ns).
@@ -267,11 +311,11 @@ Open:
 | `tb/` | self-checking top-level testbench (12 runs), as release 1.0 froze it |
 | `model/` | bit-exact reference model, its unit tests and the case generator |
 | `constraints/` | SDC by mode (func, shift, capture) |
-| `flow/` | synthesis settings and the Tcl stages, synthesis to the ECOs, the power recovery and its size table, the spare cells, the metal-only ECO and its held routing; `flow/handoff/` writes the views |
+| `flow/` | synthesis settings and the Tcl stages, synthesis to the ECOs, the functional ECO stage (releases 1.1 and 1.4), the power recovery and its size table, the spare cells, the metal-only ECO and its held routing; `flow/handoff/` writes the views; `flow/area/` is release 2.0's flow, outside `make signoff` and CI |
 | `tests/` | flow, simulation and view checks, and in `tests/cases/` their inputs and bad inputs |
 | `scripts/` | `make signoff` driver, GDS stream, pictures, wire RC calibration, endpoint tables, the DEF splice of the metal-only ECO |
-| `signoff/` | sign-off configurations of release 1.0 (`hpd.toml`), 1.1 (`hpd_eco.toml`), 1.2 (`hpd_power.toml`) and 1.3 (`hpd_spare.toml` for the base layers, `hpd_metal.toml`), the shared part, locked limits and the pending list |
-| `eco/` | the RTL and testbench patches of release 1.1 (`rtl.patch`, `tb.patch`) and 1.3 (`rtl_reset.patch`, `tb_reset.patch`), their design files, and the patch lists of the functional ECO (`patch.tcl`) and the metal-only ECO (`metal_patch.tcl`) |
+| `signoff/` | sign-off configurations of release 1.0 (`hpd.toml`), 1.1 (`hpd_eco.toml`), 1.2 (`hpd_power.toml`), 1.3 (`hpd_spare.toml` for the base layers, `hpd_metal.toml`) and 1.4 (`hpd_port.toml`), the shared parts, locked limits and the pending list; `hpd_area.toml` is release 2.0's |
+| `eco/` | the RTL and testbench patches of release 1.1 (`rtl.patch`, `tb.patch`), 1.3 (`rtl_reset.patch`, `tb_reset.patch`) and 1.4 (`rtl_port.patch`, `tb_port.patch`), their design files, and the patch lists of the functional ECOs (`patch.tcl`, `port_patch.tcl`) and the metal-only ECO (`metal_patch.tcl`) |
 | `handoff/` | the committed hand-off views and the spare list |
 | `doc/` | interface specification, plan, design review, verification, model, integration notes |
 | `runs/` | run table, run records, pictures, `signoff.csv` |
@@ -290,12 +334,12 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's unit tests and the case check, `signoff run signoff/hpd_metal.toml
---only lock,design,bench,coverage,mutants` on release 1.3's RTL and testbench
+It runs the model's unit tests and the case check, `signoff run signoff/hpd_port.toml
+--only lock,design,bench,coverage,mutants` on release 1.4's RTL and testbench
 (SIGNOFF PARTIAL, since `--only` leaves checks out), the four-state reset and
-clock-controller simulations on release 1.3's RTL and synthesis, the flow
-through placement with its checks, and `signoff run --early` on the placed
-database (about 13 minutes).
+clock-controller simulations on release 1.4's RTL and synthesis, release
+1.0's flow through placement with its checks, and `signoff run --early` on the
+placed database.
 
 `make gds` builds the block to `build/flow/final.gds` through the stages
 synth, floorplan, scan, pdn, place, cts, grt, hold, route and two ECO rounds,
@@ -325,9 +369,16 @@ database into `build/spare/`, and `make metal-eco metal-gds` applies
 `eco/rtl_reset.patch` and `eco/tb_reset.patch` after release 1.1's patches
 in `build/metal_eco/src`, synthesizes that RTL (`make metal-synth`) and runs
 the metal-only ECO on the spare-cell database into `build/metal_eco/`.
-`make signoff` now judges release 1.3 (`signoff/hpd_spare.toml` and
-`signoff/hpd_metal.toml`) and runs the own checks on `build/metal_eco/`;
-`signoff/hpd_power.toml` still judges release 1.2, `signoff/hpd_eco.toml`
-release 1.1 and `signoff/hpd.toml` release 1.0.
+`make port-eco port-gds` applies `eco/rtl_port.patch` and
+`eco/tb_port.patch` after release 1.3's patches in `build/port_eco/src`,
+synthesizes that RTL (`make port-synth`), copies the spare-cell database's
+global-route guides onto release 1.3's final database and runs the functional
+ECO on it into `build/port_eco/` (17 minutes at 8 threads in run 18).
+`make signoff` now judges release 1.4 (`signoff/hpd_port.toml`) and runs the
+own checks on `build/port_eco/`; `signoff/hpd_metal.toml` and
+`signoff/hpd_spare.toml` still judge release 1.3, `signoff/hpd_power.toml`
+release 1.2, `signoff/hpd_eco.toml` release 1.1 and `signoff/hpd.toml`
+release 1.0. Release 2.0's flow (`make area-*`) is in neither `make signoff`
+nor CI.
 
 The block is flat, so sign-off timing is already flat across it.
