@@ -124,6 +124,10 @@ the RTL and the synthesized, final and hand-off netlists, both clock-controller
 simulations (1,553 of 1,553 on the routed netlist), the clock report (54 of 54),
 the floorplan check, the cell report and the pictures.
 
+``signoff run signoff/hpd_port.toml --release -j 14`` at commit 297286c on the
+same build then gave SIGNOFF PASS, 33 checks passed (the record within 2% of
+the rows just written; levels not applicable).
+
 Not run: ``SIGNOFF_ARGS=--release make signoff`` from a clean checkout, and
 releases 1.0 to 1.3's configurations on this build. Sign-off's mutant check
 still reports ``u_rst_all.reset_stage2`` without its clear as a survivor,

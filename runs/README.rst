@@ -181,7 +181,7 @@ ideal. Hold before the clock tree is not meaningful and is not listed.
      - +0.428 (flow)
      - +0.072 worst (func, capture and shift at fast)
      - none (the 96 nets whose pins changed and their neighbours, 153 rerouted)
-     - 0 router and 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF PASS (hpd_port 32 checks, not a release run)
+     - 0 router and 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF PASS (hpd_port 32 checks with --record, 33 with --release at 297286c)
      - 49,427 design cells and 910 spare cells; 40 cells and 7 diodes added, 1 gate replaced; power 55.43 (clock network 17.53) mW
 
 From run 04 on, timing is extracted with the kit's nominal rules unless a row

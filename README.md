@@ -13,7 +13,7 @@ port on clk_reg.
 
 ![Placement by unit with the spare groups, release 1.4 (run 18)](runs/18_place.png)
 
-**Release 1.4: SIGNOFF PASS on run 18's build (not yet a `--release` run).** Release 1.4 mends two faults of release 1.3's
+**Release 1.4 at commit 297286c: SIGNOFF PASS.** Release 1.4 mends two faults of release 1.3's
 function by a functional ECO on release 1.3's routed database (doc/plan.rst,
 Release 1.4 functional ECO), and is the block's hand-off:
 - The register port no longer forgets across `rst_reg_n` what it has handed
@@ -33,11 +33,13 @@ The RTL and testbench changes are `eco/rtl_port.patch` and
 configuration is `signoff/hpd_port.toml`. `signoff run signoff/hpd_port.toml
 --record` on run 18's build (runs/18_release_1_4.rst) gave SIGNOFF PASS (32
 checks passed; levels not applicable, record written to runs/signoff.csv),
-and every own check of `scripts/signoff.sh` passed on it. The run was made
-on the build of commit 474abaa, which the later commits change only in
-documents, records and pictures; `SIGNOFF_ARGS=--release make signoff` from
-a clean checkout, which also reruns releases 1.0 to 1.3's
-configurations, was not run. The targets table gives release 1.4, and the
+and every own check of `scripts/signoff.sh` passed on it. Then
+`signoff run signoff/hpd_port.toml --release` at commit 297286c on the same
+build gave SIGNOFF PASS (33 checks passed, the record within 2%). The build
+was made from commit 474abaa, which 297286c changes only in documents,
+records and a picture. `SIGNOFF_ARGS=--release make signoff` from a clean
+checkout, which also reruns releases 1.0 to 1.3's configurations, was not
+run. The targets table gives release 1.4, and the
 figures of this paragraph and the table come from run 18.
 
 Against release 1.3, the ECO adds 40 cells and 7 antenna diodes and replaces
@@ -190,7 +192,7 @@ database, and 910 spare cells.
 
 | Target | Specification | Release 1.4 (run 18) |
 | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks passed (not a `--release` run) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, `--release`: 33 checks passed |
 | Record interval | 640 ns (639,000 to 641,000 ps) | 639,975 ps (bench `test=workload`) |
 | Setup, slow (1.08 V, 125 C), func / capture / shift | no violation | +0.057 / +0.057 / +1.969 ns; typical and fast (func) +2.319 and +2.653 ns |
 | Hold, every mode and corner | no violation | +0.072 ns worst (func, capture and shift at fast) |
@@ -263,9 +265,10 @@ and 5% OCV; electrical limits at every SRAM pin; antennas; clock insertion
 and skew; the crossings; every own check listed above.
 
 Open:
-- Release 1.4 has no `--release` run yet, and releases 1.0 to 1.3's
-  configurations were not run again on run 18's build (their databases are
-  the earlier runs', rebuilt by the same stages).
+- Release 1.4's `--release` run was of its own configuration on run 18's
+  build, not `make signoff` from a clean checkout, and releases 1.0 to 1.3's
+  configurations were not run again on that build (their databases were
+  rebuilt by the same stages).
 - Sign-off's mutant check reports the handshake reset's synchronizer with an
   uncleared second stage (`u_rst_all.reset_stage2`) as a survivor. The mutant
   changes behaviour only when all three resets overlap for less than a
