@@ -369,7 +369,7 @@ Each of clk_sys and clk_adc enters through an on-chip clock controller next
 to its pin, and clk_reg through a clock mux that selects clk_scan when
 ``test_mode`` is 1. The insertion delays below include them. They are
 measured from the clock pin to every sink, late arrivals with the 5% derate,
-by our clock report (``make clock-report-routed``) on the routed database
+by the project's clock report (``make clock-report-routed``) on the routed database
 with its extracted parasitics; in shift it gives each tree apart, since no
 scan chain crosses a tree. The mean is the one that sign-off's clocks
 check takes (its port-skew items), midway between early and late arrival over the registers, and

@@ -17,7 +17,7 @@ Scope
 
 A run starts with an NCO start at epoch E. That epoch carries the restart
 mark, so every lane of both sections restarts and nothing from before E
-reaches a record. We model the sections, combiner and records from a fresh
+reaches a record. The model takes the sections, combiner and records from a fresh
 state at E: fill counts at zero, delay lines unwritten, combiner unlocked.
 A delay-line read of a word that was never written raises an error, so the
 fill rules are checked on every run.
@@ -171,7 +171,7 @@ with no comments or addresses.
 
 The testbench writes the registers after reset and then ``NCO_START``. At ten
 to twelve clk_reg cycles each, the 38 writes take 15 to 18 us (24 to 29
-epochs), so we start at E = 40 to leave room. The records also assume that epoch E - 1 was still
+epochs), so the runs start at E = 40 to leave room. The records also assume that epoch E - 1 was still
 filling, so that the combiner enters epoch E unlocked. A length write
 restarts every lane, and a lane fills for N1 + N2 - 2 epochs after that.
 The two length writes must therefore land no earlier than the first sample of
@@ -200,7 +200,7 @@ fails the check. ``bad_record`` must fail it with one mismatch at record 20.
 - The combiner's acquisition at 0.3 cycles, and the wrong count without it.
 - The ``workload`` time within 5e-4 cycles of the true time, and the
   ``long32`` time within 1e-3 cycles, from epoch E + N1 + N2 + 10 on.
-  We compare against the true time at the centre of the two filter windows,
+  The comparison is against the true time at the centre of the two filter windows,
   (N1 - 1) / 2 + (N2 - 1) / 2 epochs back.
 - Error injection and R3, described below.
 - The committed cases against the model, ``bad_record`` and truncated files
@@ -221,7 +221,7 @@ epoch has the uncorrectable and filling bits set, the lane fills again for
 N1 + N2 - 2 epochs, and then one record is marked acquire. The time is back
 within 5e-4 cycles of the true time 10 epochs later.
 
-For R3 we inject a single error into ``long32`` section 1 at epoch E + 36.
+For R3 a single error is injected into ``long32`` section 1 at epoch E + 36.
 With the specified order the records keep their times. With the write-back
 after the new-sample write, the corrected old word replaces the new sample,
 and the time goes wrong from epoch E + 100 on, when that word is subtracted

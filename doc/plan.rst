@@ -11,7 +11,7 @@ door regulates on that estimate, so a wrong estimate that is not flagged is the
 worst failure the block can have.
 
 The block is one flat level, ``hpd`` (top module ``hpd``), on IHP SG13G2 with
-six kit SRAM macros. We keep it flat because at about 33,000 cells a flat run
+six kit SRAM macros. It is kept flat because at about 33,000 cells a flat run
 to GDS is short, and every path between units is then timed with its real
 parasitics. With a single level, flat timing across a hierarchy has nothing
 to judge: the sign-off timing is already flat.
@@ -113,8 +113,8 @@ through a two-flop synchronizer and an edge detector on the raw functional
 clock, and then opens for exactly two functional cycles. ``test_shot_sel``
 picks the domain, so only one domain fires per shot. The tester holds
 clk_scan low while scan_en changes, and the gate is closed then, so the plain
-AND-OR mux cannot make an edge while scan_en settles. We do not use a
-handshake glitch-free mux, because it waits for an edge of the stopped
+AND-OR mux cannot make an edge while scan_en settles. A
+handshake glitch-free mux is not used, because it waits for an edge of the stopped
 clk_scan before it switches. The gate's own test enable is tied low: in
 shift the mux already selects clk_scan, and a gate held open by scan_en
 would pass a short functional pulse as scan_en falls. clk_reg passes an
@@ -904,7 +904,7 @@ from the old prediction (E5). ``rtl/``, ``tb/`` and the flow stay those of
 release 1.0, so ``make base`` still builds its layout and the base stages'
 stamps do not change. The RTL and testbench changes are patches
 (``eco/rtl.patch``, ``eco/tb.patch``) that make applies to a copy in
-``build/eco/src``. We keep patches rather than second copies of the changed
+``build/eco/src``. Patches are kept rather than second copies of the changed
 files because a patch states exactly what the ECO changes, applies only to
 the release 1.0 text it was made from, and needs no git history. The patched
 RTL is synthesized with release 1.0's settings into ``build/eco/synth.v``,

@@ -152,8 +152,8 @@ record times do not change. The records of ``test=fifo`` on the design and on
 the RTL with this mutation applied by hand are the same to the picosecond.
 What remains is that the reader frees slots up to one lane step later. This
 changes which epoch is dropped when clk_sys stops a second time while a
-backlog drains. We simulated that sequence at 72 stop timings, and in 29 of
-them the mutant dropped a different epoch, which also changed the records
+backlog drains. In a simulation of that sequence at 72 stop timings (not part
+of the testbench), in 29 of them the mutant dropped a different epoch, which also changed the records
 that followed. The specification does not fix the buffering between the FIFO and
 the combiner, so no check written from it can tell which epoch must be
 dropped.
