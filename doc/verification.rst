@@ -107,8 +107,8 @@ its number in the draw.
      - survives
      - See below.
    * - 97 (release 1.4's draw): ``u_rst_all.reset_stage2`` without its clear
-     - survives
-     - The handshake reset then comes one clk_reg edge late, which matters only when all three resets overlap for less than a clk_reg cycle and a bank leaves its own reset and takes a handed-over request within it. The short-overlap trial of ``test=reset_reg`` (a bank write handed over while its domain is in reset, the other two resets falling 3 ns before its reset rises) fails on a copy of the RTL with that change, but sign-off's mutant run reports the mutant surviving, and the cause was not found.
+     - ``test=reset_reg``
+     - The handshake reset then comes one clk_reg edge late, which matters only when all three resets overlap for less than a clk_reg cycle and a bank leaves its own reset and takes a handed-over request within it. The short-overlap trial of ``test=reset_reg`` (a bank write handed over while its domain is in reset, the other two resets falling 3 ns before its reset rises) fails on it: register 5b and register 17 read ``0000479b`` where the bench expects 0 (run 19). A sign-off run on run 18's build had reported this mutant surviving; that build folder no longer exists, and the cause of the difference was not found.
    * - 107: ``hpd_combiner`` line 186, ``stepping`` without reset
      - ``test=reset_sys``
      - A rst_sys_n inside a lane step leaves ``stepping`` set, and the combiner runs lane steps on the cleared state after the reset. They write an all-zero record into history slot 0 lane 0 before the first epoch starts. With a freeze requested through the reset, the first epoch writes nothing, so slot 0 keeps the zero record instead of the one from before the reset.
@@ -157,6 +157,12 @@ of the testbench), in 29 of them the mutant dropped a different epoch, which als
 that followed. The specification does not fix the buffering between the FIFO and
 the combiner, so no check written from it can tell which epoch must be
 dropped.
+
+On release 1.4's RTL and testbench (``signoff/hpd_port.toml``), sign-off's
+mutant check in the ``--release`` run of run 19 catches 28 of 30 mutants over
+all modules (one more proved equivalent) and 19 of 20 in control logic. The
+survivors are 9, 16 and 104; 104 is the same change as mutant 103 of the table
+above, numbered anew in release 1.4's draw.
 
 On release 1.1's RTL and testbench the same command
 (``signoff run signoff/hpd_eco.toml --only bench,coverage,mutants -j 6``)

@@ -183,6 +183,15 @@ ideal. Hold before the clock tree is not meaningful and is not listed.
      - none (the 96 nets whose pins changed and their neighbours, 153 rerouted)
      - 0 router and 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF PASS (hpd_port 32 checks with --record, 33 with --release at 297286c)
      - 49,427 design cells and 910 spare cells; 40 cells and 7 diodes added, 1 gate replaced; power 55.43 (clock network 17.53) mW
+   * - 19
+     - c196b26; release 1.4
+     - releases 1.0 to 1.4 rebuilt from a clean checkout on a machine with no earlier build, ``SIGNOFF_ARGS=--release make signoff``
+     - +0.057 / 0 (sign-off, func and capture)
+     - not read
+     - +0.072 worst (func, capture and shift at fast)
+     - not read
+     - 0 router and 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF PASS with --release for all six configurations (hpd_port 33 checks), 18 of 18 own checks
+     - as run 18: every figure of the hpd_eco to hpd_port rows of runs/signoff.csv matched; power 55.43 (clock network 17.53) mW
 
 From run 04 on, timing is extracted with the kit's nominal rules unless a row
 says otherwise; sign-off's slow corner takes 1.12 times that capacitance.
@@ -191,4 +200,4 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_tree
 ``04_first_route.rst``, ``05_second_route.rst``, ``06_third_route.rst``, ``07_fourth_route.rst``,
 ``08_fifth_route.rst``, ``09_sixth_route.rst``, ``10_seventh_route.rst``, ``11_release.rst``, ``12_functional_eco.rst``,
 ``13_release_1_1.rst``, ``14_release_1_2.rst``, ``15_release_1_3.rst``, ``16_release_2_0_trials.rst``,
-``17_release_2_0_first_route.rst``, ``18_release_1_4.rst``.
+``17_release_2_0_first_route.rst``, ``18_release_1_4.rst``, ``19_release_1_4_clean.rst``.

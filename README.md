@@ -37,10 +37,14 @@ and every own check of `scripts/signoff.sh` passed on it. Then
 `signoff run signoff/hpd_port.toml --release` at commit 297286c on the same
 build gave SIGNOFF PASS (33 checks passed, the record within 2%). The build
 was made from commit 474abaa, which 297286c changes only in documents,
-records and a picture. `SIGNOFF_ARGS=--release make signoff` from a clean
-checkout, which also reruns releases 1.0 to 1.3's configurations, was not
-run. The targets table gives release 1.4, and the
-figures of this paragraph and the table come from run 18.
+records and a picture. Run 19 (runs/19_release_1_4_clean.rst) then ran
+`SIGNOFF_ARGS=--release make signoff` on a clean checkout of commit c196b26,
+on a machine that held no earlier build. It rebuilt every release from
+synthesis, gave SIGNOFF PASS with `--release` for all six configurations
+(hpd_port 33 checks passed), and passed all 18 own checks. Its hand-off
+views equal the committed ones, and its figures equal run 18's. The targets
+table gives release 1.4, and the figures of this paragraph and the table
+come from run 18, and from run 19 where they are the same.
 
 Against release 1.3, the ECO adds 40 cells and 7 antenna diodes and replaces
 one gate, moves or resizes nothing, and routes 153 nets again (+8.8 mm of
@@ -265,16 +269,11 @@ and 5% OCV; electrical limits at every SRAM pin; antennas; clock insertion
 and skew; the crossings; every own check listed above.
 
 Open:
-- Release 1.4's `--release` run was of its own configuration on run 18's
-  build, not `make signoff` from a clean checkout, and releases 1.0 to 1.3's
-  configurations were not run again on that build (their databases were
-  rebuilt by the same stages).
-- Sign-off's mutant check reports the handshake reset's synchronizer with an
-  uncleared second stage (`u_rst_all.reset_stage2`) as a survivor. The mutant
-  changes behaviour only when all three resets overlap for less than a
-  clk_reg cycle; the short-overlap trial of `test=reset_reg` fails on a copy
-  of the RTL with that change, but not in sign-off's mutant run, and why was
-  not found (doc/verification.rst).
+- Run 18's sign-off run reported the handshake reset's synchronizer with an
+  uncleared second stage (`u_rst_all.reset_stage2`) as a surviving mutant.
+  Run 19's `--release` run and CI's mutant check at 500ac7c catch it with
+  the short-overlap trial of `test=reset_reg`. Run 18's build folder is gone,
+  so why it survived there was not found (doc/verification.rst).
 - Release 2.0 is not released (its paragraph above).
 - The spare-cell stage's detailed router moved 237 neighbouring nets around
   the 140 tie nets (+11.9 mm), which cost 8 ps of clk_sys setup at slow and
