@@ -379,8 +379,9 @@ After the last lane, ``est_data`` takes ``{status[7:0], tau[39:0]}`` and
 ``est_valid`` is high for one clk_sys cycle. Records come one per epoch, in
 epoch order, so their mean interval is 640 ns. A record follows the last
 sample of its epoch at the pins by less than 1,500 ns, except for epochs kept
-in the FIFO across a clk_sys stop, which come out at least one every 600 ns
-until the records have caught up.
+in the FIFO across a clk_sys stop. Once clk_sys runs again, the first two of
+these records come within 700 ns each, and the rest at least one every
+600 ns, until the records have caught up.
 
 .. list-table::
    :header-rows: 1
