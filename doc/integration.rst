@@ -592,7 +592,10 @@ be held low for at least 8 clk_reg cycles (320 ns). The resets may come in any
 order and may overlap, and the chip needs no phase relation between a reset
 and any clock. At power-up all three must be low together for at least that
 long, since only then does the register port clear its handshake with the
-banks (from release 1.4). No port accepts a transfer while the logic behind it is in
+banks (from release 1.4). From release 1.5 on, ``reg_req`` must also be low
+at one clk_reg rising edge or more after power-up before the first request,
+since the port keeps through every reset whether the request it holds was
+acknowledged. No port accepts a transfer while the logic behind it is in
 reset (``reg_ack`` stays low during ``rst_reg_n`` and ``est_valid`` during
 ``rst_sys_n``). What each reset clears, and what the other domains see, is
 given in the interface specification, section Resets.

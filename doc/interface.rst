@@ -478,13 +478,21 @@ and is still acknowledged.
 
 ``rst_reg_n`` does not break a transfer. A request held through it acts once
 and is acknowledged once, after the reset, and a request acknowledged before
-the reset is taken again only after ``reg_req`` has been low. No transfer
-starts while a bank still holds one, whatever its clock does, and every
-acknowledge comes from the bank's service of that transfer. A request that
-falls before its acknowledge (the controller reset together with the port)
-gets none, and its transfer still completes in the bank. While all three
-resets are low together the handshake is cleared, and a transfer that the
-bank has not yet made is dropped without an acknowledge.
+the reset is taken again only after ``reg_req`` has been low. This includes
+a reset that clears ``reg_ack`` in its cycle, before the controller's next
+edge. The port then raises ``reg_ack`` again at the third clk_reg edge after
+``rst_reg_n`` rises, with the read data of the access that was already made,
+and a SCRATCH write is made again, since the reset cleared SCRATCH after it.
+No transfer starts while a bank still holds one, whatever its clock does,
+and every acknowledge comes from the bank's service of that transfer. A
+request that falls before its acknowledge (the controller reset together
+with the port) gets none, and its transfer still completes in the bank.
+While all three resets are low together the handshake with the banks is
+cleared, and a transfer that a bank has not yet answered is dropped. If its
+request is still held after the reset, it is then served from the start. A
+request acknowledged before the reset is taken again only after ``reg_req``
+has been low, as for ``rst_reg_n`` alone, and an acknowledge that the reset
+took away is raised again as above.
 
 Register map
 ~~~~~~~~~~~~
@@ -725,6 +733,11 @@ reset, or raised for the first cycle after it, is served after it ends. The
 register port's handshake with the banks is cleared only while all three
 resets are low together, because a bank may still be finishing a transfer
 during any other reset. At power-up all three must therefore be low
-together for at least the minimum length. After any reset the first records are
+together for at least the minimum length. The port also keeps through every
+reset whether the request it holds was acknowledged, and learns it afresh
+only from ``reg_req`` low, so after power-up ``reg_req`` must be low at one
+clk_reg rising edge or more before the first request. A request raised after
+that edge and held through the end of the power-up reset is served after
+it. After any reset the first records are
 marked filling and acquire until both sections of every lane hold N new
 samples, then one record is marked acquire alone.

@@ -50,8 +50,12 @@ link bus exactly two edges behind and zero in reset, the register protocol
      - rst_reg_n alone: a write held across it, SCRATCH cleared, first-cycle access, records unchanged, both banks unchanged
    * - ``test=reset_reg``, continued in release 1.4 (``eco/tb_port.patch``)
      - A SCRATCH read held after its acknowledge and changed to a SCRATCH write, and a ``HIST_DATA_HI`` read held after its acknowledge, each across rst_reg_n: no second acknowledge and no second action until ``reg_req`` has been low. A ``HIST_DATA_HI`` read of a frozen history held through rst_reg_n that falls after each edge from the second to the one before the acknowledge: exactly one acknowledge, after the reset, with the HI word, and ``HIST_INDEX`` advanced by one. clk_sys, then clk_adc, stopped at every clk_reg edge of a bank read or as ``reg_ack`` rises, with the read given up during an rst_reg_n inside the stop and a write raised for the first cycle after it: no acknowledge while the clock is stopped, the write lands once the clock runs, and ``reg_rdata`` never changes between acknowledges
+   * - ``test=reset_reg``, continued in release 1.5 (``eco/tb_ack.patch``)
+     - rst_reg_n falling 1.5 to 37 ns after the edge that raises ``reg_ack``, for 320 to 520 ns, with the request kept: a ``HIST_DATA_HI`` read of a frozen history, ID and ``NCO_INC_0`` reads, SCRATCH and ``NCO_OFS_0`` writes. Exactly one acknowledge, at the third clk_reg edge after rst_reg_n rises, with the data of the access already made (0 for a write), ``HIST_INDEX`` advanced once, and SCRATCH and ``NCO_OFS_0`` reading the written value; a ``HIST_DATA_HI`` read and an ``NCO_OFS_0`` write withdrawn during the reset get no acknowledge. Then bank writes never answered and held through all three resets, with the bank's clock stopped or raised during the reset: exactly one acknowledge, and the value lands. Then SCRATCH, ``GAIN_T_0`` and ``NCO_INC_0`` reads, answered and held as writes of SCRATCH, ``GAIN_T_1`` and ``NCO_OFS_0`` through all three resets (320 to 620 ns, rst_reg_n rising with the others or up to 90 ns after them): no acknowledge in 24 cycles, and both registers read their reset values
    * - ``test=reset_min``
      - Random settings and traffic; each reset alone and all together, started at every clk_reg cycle of a write to each bank (52 trials); values old or new, never torn
+   * - ``test=reset_min``, continued in release 1.5 (``eco/tb_ack.patch``)
+     - Writes of ``GAIN_R_k`` and ``NCO_INC_k`` raised while their bank is in reset (rst_sys_n or rst_adc_n), then met by rst_reg_n in the acknowledge's cycle (random lane, data and delay, four trials): one acknowledge after the reset, and the value reads back
    * - ``test=acquire``
      - Case ``acquire`` exactly (lanes at m = 1, 20, 21, 23, true time 0.3 cycles, section lengths 1 and 17), with a double error in section 1 after the acquisition: one record carries uncorrectable, ``ECC_MA1_DOUBLE`` reads 1, and every other bit of every record stays exact, because at N = 1 the restarted sum equals the normal one
    * - ``test=restart``
