@@ -430,6 +430,78 @@ $(PORT_BUILD)/final.gds: $(PORT_STAMPS)/gds
 	  scripts/flow/gds.sh > $(PORT_BUILD)/gds_stream.log 2>&1
 
 # ------------------------------------------------------------------------------
+# Release 1.5: the register port's acknowledge kept across resets, a functional ECO on release 1.4's
+# routed database
+# ------------------------------------------------------------------------------
+ACK_BUILD := build/ack_eco
+ACK_STAMPS := $(ACK_BUILD)/stamps
+ACK_PATCHES := $(PORT_PATCHES) eco/rtl_ack.patch eco/tb_ack.patch
+
+.PHONY: ack-src ack-synth ack-eco ack-logic ack-gds
+$(ACK_STAMPS)/src: $(ECO_SOURCES) $(ACK_PATCHES) FORCE
+	@$(STAMP) $@ $(ECO_SOURCES) $(ACK_PATCHES)
+ack-src: $(ACK_BUILD)/src/done
+$(ACK_BUILD)/src/done: $(ACK_STAMPS)/src
+	rm -rf $(ACK_BUILD)/src
+	mkdir -p $(ACK_BUILD)/src
+	cp -r rtl tb $(ACK_BUILD)/src/
+	for patch in $(ACK_PATCHES); do patch -d $(ACK_BUILD)/src -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	cp $< $@
+
+$(ACK_STAMPS)/synth: $(ACK_BUILD)/src/done flow/config.mk constraints/hpd_common.sdc FORCE
+	@$(STAMP) $@ --text "$(YOSYS_VERSION)" $(ACK_BUILD)/src/done flow/config.mk constraints/hpd_common.sdc $(KIT_VIEWS)
+ack-synth: $(ACK_BUILD)/synth.v
+$(ACK_BUILD)/synth.v: $(ACK_STAMPS)/synth
+	mkdir -p $(ACK_BUILD)/reports
+	TMPDIR=/tmp /usr/bin/time -f "synth %e s" -o $(ACK_BUILD)/reports/synth.time \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ACK_BUILD)/orfs NUM_CORES=$(NUM_CORES) \
+	  VERILOG_FILES="$$(ls $(CURDIR)/$(ACK_BUILD)/src/rtl/*.sv | sort | tr '\n' ' ')" \
+	  do-yosys-canonicalize do-yosys > $(ACK_BUILD)/synth.log 2>&1
+	cp $(ACK_BUILD)/orfs/reports/ihp-sg13g2/hpd/base/synth_stat.txt $(ACK_BUILD)/reports/synth_stat.txt
+	cp $(ACK_BUILD)/orfs/results/ihp-sg13g2/hpd/base/1_2_yosys.v $@
+
+# The patch list eco/ack_patch.tcl on release 1.4's final database with flow/func_eco.tcl. That
+# database was written by release 1.4's ECO and keeps its global-route guides, so it starts as it is.
+# Guides copied from an earlier stage would give the net that release 1.4 left with only a driver
+# (place13718) a route it no longer has, which stops the detailed router (DRT-0222).
+$(ACK_STAMPS)/ack_eco: $(PORT_BUILD)/final.odb FORCE
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" build/port_eco/final.odb build/port_eco/final_slow.spef \
+	  build/port_eco/final_fast.spef eco/ack_patch.tcl flow/func_eco.tcl flow/eco_procs.tcl \
+	  flow/corners.tcl flow/slack_report.tcl flow/settings.tcl flow/routed_slack.tcl flow/spare_list.tcl \
+	  scripts/def_net_changes.py constraints/hpd_common.sdc constraints/hpd_func.sdc constraints/hpd_shift.sdc \
+	  $(KIT_VIEWS) $(FAST_VIEWS)
+ack-eco: $(ACK_BUILD)/final.odb
+$(ACK_BUILD)/final.odb: $(ACK_STAMPS)/ack_eco
+	mkdir -p $(ACK_BUILD)/reports $(ACK_BUILD)/start
+	cp $(PORT_BUILD)/final.odb $(PORT_BUILD)/final_slow.spef $(PORT_BUILD)/final_fast.spef $(ACK_BUILD)/start/
+	FLOW_BUILD=$(CURDIR)/$(ACK_BUILD)/start ECO_BUILD=$(ACK_BUILD) ECO_PATCH=eco/ack_patch.tcl ECO_START="release 1.4" \
+	  ECO_ANTENNA_PREFIX=ack_antenna_ /usr/bin/time -f "ack_eco %e s" -o $(ACK_BUILD)/reports/ack_eco.time \
+	  $(OPENROAD) flow/func_eco.tcl > $(ACK_BUILD)/ack_eco.log 2>&1
+	python3 scripts/def_net_changes.py $(PORT_BUILD)/final.def $(ACK_BUILD)/final.def $(ACK_BUILD)/reports/ack_eco_routing.rpt
+	SPARE_DB=$(ACK_BUILD)/final.odb SPARE_LIST=$(ACK_BUILD)/spare_list.txt SPARE_REACH=$(ACK_BUILD)/reports/spare_reach.rpt \
+	  $(OPENROAD) flow/spare_list.tcl > $(ACK_BUILD)/spare_list.log 2>&1
+	for mode in func shift capture; do \
+	  SLACK_DB=$(ACK_BUILD)/final.odb SLACK_SPEF=$(ACK_BUILD)/final SLACK_MODE=$$mode \
+	    SLACK_OUT=$(ACK_BUILD)/reports/ack_slack_$$mode.rpt $(OPENROAD) flow/routed_slack.tcl \
+	    > $(ACK_BUILD)/slack_$$mode.log 2>&1 || exit 1; \
+	done
+
+# The patch's logic alone, for a bad patch list (ACK_PATCH) that the equivalence check must reject
+ACK_PATCH ?= eco/ack_patch.tcl
+ack-logic:
+	mkdir -p $(ACK_BUILD)/reports
+	FLOW_BUILD=$(CURDIR)/$(PORT_BUILD) ECO_LOGIC_ONLY=1 ECO_BUILD=$(ACK_BUILD) ECO_PATCH=$(ACK_PATCH) ECO_START="release 1.4" \
+	  $(OPENROAD) flow/func_eco.tcl > $(ACK_BUILD)/ack_eco_logic.log 2>&1
+
+$(ACK_STAMPS)/gds: $(ACK_BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(ACK_BUILD)/final.def scripts/flow/gds.sh $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+ack-gds: $(ACK_BUILD)/final.gds
+$(ACK_BUILD)/final.gds: $(ACK_STAMPS)/gds
+	FLOW_BUILD=$(CURDIR)/$(ACK_BUILD) /usr/bin/time -f "gds %e s" -o $(ACK_BUILD)/reports/gds.time \
+	  scripts/flow/gds.sh > $(ACK_BUILD)/gds_stream.log 2>&1
+
+# ------------------------------------------------------------------------------
 # Release 2.0 (not released): release 1.3's function implemented anew, with the flow's added cells
 # recovered. Outside `make signoff` and CI; its last routed run is run 17 (doc/plan.rst, Area recovery).
 # ------------------------------------------------------------------------------
@@ -554,16 +626,16 @@ $(AREA_BUILD)/final.gds: $(AREA_STAMPS)/gds
 # ------------------------------------------------------------------------------
 # GDS, LEF, Liberty at both corners, netlists, SPEF, SDC of each mode and the pin order
 # from the final database, then the checks of the views after their rejected bad inputs
-# of the release, which is release 1.4's database (RELEASE_BUILD) and its synthesis (RELEASE_SYNTH).
+# of the release, which is release 1.5's database (RELEASE_BUILD) and its synthesis (RELEASE_SYNTH).
 HANDOFF_OUT := build/handoff
-RELEASE_BUILD := $(CURDIR)/$(PORT_BUILD)
-RELEASE_SYNTH := $(PORT_BUILD)/synth.v
+RELEASE_BUILD := $(CURDIR)/$(ACK_BUILD)
+RELEASE_SYNTH := $(ACK_BUILD)/synth.v
 
 .PHONY: handoff handoff-views
 handoff: handoff-views
 	HANDOFF_FROM=$(RELEASE_BUILD) HANDOFF_OUT=$(HANDOFF_OUT) tests/handoff/check_views.sh
 
-handoff-views: $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.gds
+handoff-views: $(ACK_BUILD)/final.odb $(ACK_BUILD)/final.gds
 	HANDOFF_FROM=$(RELEASE_BUILD) HANDOFF_OUT=$(HANDOFF_OUT) flow/handoff/views.sh
 
 # ------------------------------------------------------------------------------
@@ -579,18 +651,18 @@ ci-place:
 # Reference model's unit tests, the committed cases against a fresh model run,
 # and the sign-off's function checks on the RTL and the testbench
 .PHONY: ci-function
-ci-function: $(PORT_BUILD)/src/done
+ci-function: $(ACK_BUILD)/src/done
 	mkdir -p build
 	python3 -m pytest -q model
 	python3 model/gen_cases.py --check tests/cases/workload tests/cases/acquire tests/cases/long32
 	! python3 model/gen_cases.py --check tests/cases/bad_record > build/model_bad_case.log 2>&1
-	signoff run signoff/hpd_port.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/hpd_ack.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 # Four-state reset simulation with the kit cell and SRAM models, and its rejected bad input
 .PHONY: sim-reset sim-reset-netlist
-# on release 1.4's RTL, and its synthesis
-sim-reset: export DESIGN_JSON = eco/design_port.json
-sim-reset: $(PORT_BUILD)/src/done
+# on release 1.5's RTL, and its synthesis
+sim-reset: export DESIGN_JSON = eco/design_ack.json
+sim-reset: $(ACK_BUILD)/src/done
 	tests/sim/reset_four_state.sh
 	tests/sim/reset_four_state.sh --expect-fail tests/cases/reset_partial.args
 
@@ -616,7 +688,7 @@ sim-occ-final: export FINAL_NETLIST = $(RELEASE_BUILD)/final.v
 sim-occ-final: export FINAL_ODB = $(RELEASE_BUILD)/final.odb
 sim-occ-final: export FINAL_SPEF_SLOW = $(RELEASE_BUILD)/final_slow.spef
 sim-occ-final: export FINAL_SPEF_FAST = $(RELEASE_BUILD)/final_fast.spef
-sim-occ-final: $(PORT_BUILD)/final.odb
+sim-occ-final: $(ACK_BUILD)/final.odb
 	mkdir -p build/sim_occ_final
 	! tests/sim/occ_sdf.sh slow tests/cases/occ_sdf_gate_slow_rise.sdf > build/sim_occ_final/occ_sdf_gate_slow_rise.log 2>&1
 	grep -q '^FAIL .*capture clk_sys: clk_sys output has .* short high' build/sim_occ_final/occ_sdf_gate_slow_rise.log
@@ -652,7 +724,7 @@ endef
 .PHONY: clock-report clock-report-routed
 clock-report: $(FLOW_BUILD)/cts.odb
 	$(call clock_report,$<,,$(CLOCK_REPORT)/cts)
-clock-report-routed: $(PORT_BUILD)/final.odb
+clock-report-routed: $(ACK_BUILD)/final.odb
 	mkdir -p $(CLOCK_REPORT)/final
 	! CLOCK_LIMITS=tests/cases/clock_insertion_late.tcl CLOCK_DB=$< CLOCK_SPEF=$(RELEASE_BUILD)/final CLOCK_MODE=func \
 	  CLOCK_CORNER=slow $(OPENROAD) tests/flow/clock_report.tcl > $(CLOCK_REPORT)/final/insertion_late.log 2>&1
@@ -662,8 +734,8 @@ clock-report-routed: $(PORT_BUILD)/final.odb
 # Cells of each stage by kind, for the run record
 .PHONY: cell-report
 cell-report: $(FLOW_BUILD)/final.odb $(ECO_BUILD)/final.odb $(POWER_BUILD)/final.odb $(SPARE_BUILD)/final.odb $(METAL_BUILD)/final.odb \
-  $(PORT_BUILD)/final.odb
-	BREAKDOWN_STAGES="floorplan scan place cts grt hold route eco1 eco2 final func_eco=$(CURDIR)/$(ECO_BUILD)/final.odb power_eco=$(CURDIR)/$(POWER_BUILD)/final.odb spare=$(CURDIR)/$(SPARE_BUILD)/final.odb metal_eco=$(CURDIR)/$(METAL_BUILD)/final.odb port_eco=$(CURDIR)/$(PORT_BUILD)/final.odb" \
+  $(PORT_BUILD)/final.odb $(ACK_BUILD)/final.odb
+	BREAKDOWN_STAGES="floorplan scan place cts grt hold route eco1 eco2 final func_eco=$(CURDIR)/$(ECO_BUILD)/final.odb power_eco=$(CURDIR)/$(POWER_BUILD)/final.odb spare=$(CURDIR)/$(SPARE_BUILD)/final.odb metal_eco=$(CURDIR)/$(METAL_BUILD)/final.odb port_eco=$(CURDIR)/$(PORT_BUILD)/final.odb ack_eco=$(CURDIR)/$(ACK_BUILD)/final.odb" \
 	  BREAKDOWN_REPORT=$(FLOW_BUILD)/reports/cell_breakdown.rpt $(OPENROAD) flow/cell_breakdown.tcl > $(FLOW_BUILD)/cell_breakdown.log 2>&1
 	cat $(FLOW_BUILD)/reports/cell_breakdown.rpt
 
@@ -678,20 +750,21 @@ cell-causes: $(AREA_BUILD)/final.odb
 
 # Placement by unit and the routed clock trees, as small pictures for the run records
 .PHONY: pictures
-pictures: $(PORT_BUILD)/final.odb
+pictures: $(ACK_BUILD)/final.odb
 	mkdir -p build/pictures
 	openroad -python -no_splash -exit -threads 4 scripts/layout_pictures.py $(RELEASE_BUILD)/final.odb build/pictures
 
 # Scan shift through every chain of the routed netlist, after its rejected bad input
 .PHONY: sim-scan
-sim-scan: $(PORT_BUILD)/final.odb
+sim-scan: $(ACK_BUILD)/final.odb
 	tests/sim/scan_shift.sh $(RELEASE_BUILD)/final.v --expect-fail tests/cases/scan_chain_broken.ys
 	tests/sim/scan_shift.sh $(RELEASE_BUILD)/final.v
 
 # The whole block to GDS, the sign-off command and the project's own checks. Hours; not part of CI.
 .PHONY: signoff
 signoff: $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.gds $(POWER_BUILD)/final.gds $(SPARE_BUILD)/final.gds \
-  $(METAL_BUILD)/final.gds $(PORT_BUILD)/final.gds $(ECO_BUILD)/synth.v $(METAL_BUILD)/synth.v $(PORT_BUILD)/synth.v
+  $(METAL_BUILD)/final.gds $(PORT_BUILD)/final.gds $(ACK_BUILD)/final.gds $(ECO_BUILD)/synth.v $(METAL_BUILD)/synth.v \
+  $(PORT_BUILD)/synth.v $(ACK_BUILD)/synth.v
 	scripts/signoff.sh
 
 # ------------------------------------------------------------------------------

@@ -1250,6 +1250,97 @@ them for the new cells' supply pins. Its antenna diodes are named
 without layout, for the equivalence check's bad-patch cases
 (``tests/cases/port_patch_dropped.tcl``, ``tests/cases/port_patch_swapped.tcl``).
 
+Release 1.5 functional ECO
+--------------------------
+
+Release 1.5 mends the register port's handshake across resets once more, by
+a functional ECO on release 1.4's routed database. After a reset the port
+and the controller could disagree about whether the held request had been
+answered, in two ways:
+
+- A reset in the cycle of the acknowledge cleared ``reg_ack`` before the
+  controller's next edge could sample it. The controller kept its request,
+  as it must, while the port had gone back to idle and waited for
+  ``reg_req`` low, so the port hung.
+- A reset of all three domains cleared ``armed`` to its reset value, so a
+  request that had been answered and was still held was taken again as a
+  new one, with whatever address and data the controller had moved to.
+
+The port therefore keeps, through every reset, whether the held request has
+been answered (``answered``), whether ``reg_ack`` was raised at the last
+edge out of reset (``ack_raised``) and whether a reset then took it away
+(``ack_owed``). All three flags follow ``reg_req`` and have no reset, since
+a reset of all three domains must leave an answered request answered while
+still serving one whose transfer it dropped. So ``reg_req`` must be low at
+one clk_reg edge after power-up before the first request (interface
+specification, Resets). An owed acknowledge is raised again at the first
+edge out of reset (``resend``), with the read data of the access already
+made, kept in ``kept_rdata``. That copy of ``reg_rdata`` has no reset and
+loads ``reg_rdata``'s next value while the port is out of reset. A SCRATCH
+write whose acknowledge was owed is made again, since the reset cleared
+SCRATCH after it.
+
+The RTL and testbench changes are ``eco/rtl_ack.patch`` and
+``eco/tb_ack.patch``, applied after release 1.4's patches in
+``build/ack_eco/src``. ``flow/func_eco.tcl`` applies the hand-written patch
+list ``eco/ack_patch.tcl`` to release 1.4's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Kind
+     - Function
+   * - ``u_regport.answered``, ``ack_owed``, ``ack_raised``
+     - sdfrbpq_1
+     - the three flags, with no reset
+   * - ``u_regport.kept_rdata[0]`` to ``[31]``
+     - sdfrbpq_1
+     - the copy of ``reg_rdata``, with no reset
+   * - ``eco_resend``
+     - and3
+     - out of reset, an acknowledge owed and the request held
+   * - ``eco_ack_again``
+     - or2
+     - the next ``reg_ack``: release 1.4's answer (``eco_ack_owner``) or ``resend``
+   * - ``eco_raised_next``
+     - and2
+     - the next ``ack_raised``: the next ``reg_ack`` while out of reset
+   * - ``eco_owed_any``, ``eco_owed_hold``, ``eco_owed_next``
+     - or2, nor2b, and2
+     - the next ``ack_owed``: in reset with ``ack_raised`` or ``ack_owed``, while the request is held
+   * - ``eco_answered_set``, ``eco_answered_next``
+     - a21o, and2
+     - the next ``answered``: an answer out of reset, or ``answered``, while the request is held
+   * - ``eco_start_answered``
+     - nor2b
+     - the start of a transfer only while ``answered`` is low, at release 1.4's ``eco_start_reset``
+   * - ``eco_scratch_again``
+     - or2
+     - the SCRATCH write enable in DECODE or on ``resend``, at the write gate's DECODE input
+   * - ``eco_kept_answer_0`` to ``_31``
+     - mux2
+     - the next ``reg_rdata``: the kept word on ``resend``, else release 1.4's next value
+   * - ``eco_kept_next_0`` to ``_31``
+     - mux2
+     - the next ``kept_rdata``: the next ``reg_rdata`` while out of reset, else its own value
+   * - ``eco_resend_0`` to ``_3``, ``eco_kept_select_0`` to ``_3``, ``eco_reset_ack``
+     - buf_1
+     - ``resend`` and ``rst_reg_sync_n`` for eight bits each, within the kit's fanout limit of 8
+
+Each new register shares the tie cell of the held transfer flop nearest to
+the register it serves, at most three to a tie, and takes the clock leaf and
+scan enable of the nearest clk_reg flop there with room on its nets, whose
+chain it joins as in release 1.4. Release 1.4's final database was written
+by its own ECO and keeps its global-route guides, so this ECO starts from it
+as it is. Release 1.4 left one buffer of the old handshake reset tree
+(``place13718``) driving a net with no load, and guides copied from an
+earlier stage gave that net a route, which stopped the detailed router
+(DRT-0222). Its antenna diodes are named ``ack_antenna_*``. ``make
+ack-logic`` writes the patched netlist without layout, for the equivalence
+check's bad-patch cases (``tests/cases/ack_patch_dropped.tcl``,
+``tests/cases/ack_patch_swapped.tcl``).
+
 Area recovery (release 2.0)
 ---------------------------
 
