@@ -41,16 +41,16 @@ set_case_analysis 1 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # Scan ports
-set_input_delay -clock clk_scan -reference_pin [get_pins {u_sys_regs.g_lane[3].harm_m_value[3]$_DFF_PN0_/CLK}] -max 16.0 [get_ports scan_in*]
-set_input_delay -clock clk_scan -reference_pin [get_pins {u_sys_regs.g_lane[3].harm_m_value[3]$_DFF_PN0_/CLK}] -min 0.0 [get_ports scan_in*]
-set_output_delay -clock clk_scan -reference_pin [get_pins {u_sys_regs.g_lane[3].harm_m_value[3]$_DFF_PN0_/CLK}] -max 16.0 [get_ports scan_out*]
-set_output_delay -clock clk_scan -reference_pin [get_pins {u_sys_regs.g_lane[3].harm_m_value[3]$_DFF_PN0_/CLK}] -min 0.0 [get_ports scan_out*]
+set_input_delay -clock clk_scan -reference_pin [get_pins {u_ma_sec1.lane_sum_i[35]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports scan_in*]
+set_input_delay -clock clk_scan -reference_pin [get_pins {u_ma_sec1.lane_sum_i[35]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports scan_in*]
+set_output_delay -clock clk_scan -reference_pin [get_pins {u_ma_sec1.lane_sum_i[35]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports scan_out*]
+set_output_delay -clock clk_scan -reference_pin [get_pins {u_ma_sec1.lane_sum_i[35]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports scan_out*]
 
 # Functional ports, driven and sampled on clk_scan while shifting
-set_input_delay -clock clk_scan -reference_pin [get_pins {u_sys_regs.g_lane[3].harm_m_value[3]$_DFF_PN0_/CLK}] -max 16.0 [get_ports {link_in_data* adc_data* adc_ovr reg_req reg_we reg_addr* reg_wdata*}]
-set_input_delay -clock clk_scan -reference_pin [get_pins {u_sys_regs.g_lane[3].harm_m_value[3]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {link_in_data* adc_data* adc_ovr reg_req reg_we reg_addr* reg_wdata*}]
-set_output_delay -clock clk_scan -reference_pin [get_pins {u_sys_regs.g_lane[3].harm_m_value[3]$_DFF_PN0_/CLK}] -max 16.0 [get_ports {link_out_data* est_* reg_ack reg_rdata*}]
-set_output_delay -clock clk_scan -reference_pin [get_pins {u_sys_regs.g_lane[3].harm_m_value[3]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {link_out_data* est_* reg_ack reg_rdata*}]
+set_input_delay -clock clk_scan -reference_pin [get_pins {u_ma_sec1.lane_sum_i[35]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {link_in_data* adc_data* adc_ovr reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay -clock clk_scan -reference_pin [get_pins {u_ma_sec1.lane_sum_i[35]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {link_in_data* adc_data* adc_ovr reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay -clock clk_scan -reference_pin [get_pins {u_ma_sec1.lane_sum_i[35]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {link_out_data* est_* reg_ack reg_rdata*}]
+set_output_delay -clock clk_scan -reference_pin [get_pins {u_ma_sec1.lane_sum_i[35]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {link_out_data* est_* reg_ack reg_rdata*}]
 
 # Asynchronous inputs
 # In test_mode each domain reset comes straight from its pin, asserted and released by the tester with the clocks stopped

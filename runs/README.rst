@@ -192,6 +192,15 @@ ideal. Hold before the clock tree is not meaningful and is not listed.
      - not read
      - 0 router and 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF PASS with --release for all six configurations (hpd_port 33 checks), 18 of 18 own checks
      - as run 18: every figure of the hpd_eco to hpd_port rows of runs/signoff.csv matched; power 55.43 (clock network 17.53) mW
+   * - 20
+     - 46a6e85 and the hand-off views; release 1.5
+     - the functional ECO on release 1.4's database (``make ack-eco``) in a copy of run 19's build, ``signoff run signoff/hpd_ack.toml --record``
+     - +0.057 / 0 (sign-off, func and capture)
+     - +0.428 (flow)
+     - +0.072 worst (capture at fast)
+     - none (the 205 nets whose pins changed, 280 rerouted by sign-off's count)
+     - 0 router and 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF PASS (hpd_ack 32 checks with --record)
+     - 49,545 design cells and 910 spare cells; 118 cells added; power 55.49 (clock network 17.55) mW
 
 From run 04 on, timing is extracted with the kit's nominal rules unless a row
 says otherwise; sign-off's slow corner takes 1.12 times that capacitance.
@@ -200,4 +209,5 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_tree
 ``04_first_route.rst``, ``05_second_route.rst``, ``06_third_route.rst``, ``07_fourth_route.rst``,
 ``08_fifth_route.rst``, ``09_sixth_route.rst``, ``10_seventh_route.rst``, ``11_release.rst``, ``12_functional_eco.rst``,
 ``13_release_1_1.rst``, ``14_release_1_2.rst``, ``15_release_1_3.rst``, ``16_release_2_0_trials.rst``,
-``17_release_2_0_first_route.rst``, ``18_release_1_4.rst``, ``19_release_1_4_clean.rst``.
+``17_release_2_0_first_route.rst``, ``18_release_1_4.rst``, ``19_release_1_4_clean.rst``,
+``20_release_1_5.rst``.

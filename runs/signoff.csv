@@ -14,6 +14,21 @@ hpd,setup_slack_ns,0.059853
 hpd,synth_cells,49968
 hpd,timed_endpoints,51314
 hpd,wire_length_um,2.61653e+06
+hpd_ack,bench_record_interval_ps,639975
+hpd_ack,cell_area_um2,806552
+hpd_ack,core_area_um2,2.08933e+06
+hpd_ack,die_area_um2,2.22531e+06
+hpd_ack,die_aspect,1.59992
+hpd_ack,excepted_endpoints,26236
+hpd_ack,exceptions,48
+hpd_ack,hold_slack_ns,0.072238
+hpd_ack,max_delays_ns,7
+hpd_ack,period_ns,7
+hpd_ack,power_mw,55.4852
+hpd_ack,setup_slack_ns,0.05658
+hpd_ack,synth_cells,50259
+hpd_ack,timed_endpoints,51635
+hpd_ack,wire_length_um,2.68513e+06
 hpd_eco,bench_record_interval_ps,639975
 hpd_eco,cell_area_um2,812793
 hpd_eco,core_area_um2,2.08933e+06

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The sign-off command on release 1.4 and on every earlier release's database, then the project's own
-# checks on release 1.4; a summary line each
+# The sign-off command on release 1.5 and on every earlier release's database, then the project's own
+# checks on release 1.5; a summary line each
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,7 +27,7 @@ run() {
 # Hand-off views first, since sign-off holds the committed ones equal to them
 run handoff make --no-print-directory handoff
 
-# The verdict line decides; SIGNOFF OPEN exits 0 but is not signed off. Release 1.4 runs alone, then
+# The verdict line decides; SIGNOFF OPEN exits 0 but is not signed off. Release 1.5 runs alone, then
 # the earlier releases' configurations three at a time.
 signoff_config() {
   local config=$1
@@ -38,9 +38,9 @@ signoff_config() {
     return 1
   }
 }
-signoff_config hpd_port -j 12 || failed=$((failed + 1))
+signoff_config hpd_ack -j 12 || failed=$((failed + 1))
 pids=()
-for config in ${SIGNOFF_EARLIER:-hpd_metal hpd_spare hpd_power hpd_eco hpd}; do
+for config in ${SIGNOFF_EARLIER:-hpd_port hpd_metal hpd_spare hpd_power hpd_eco hpd}; do
   signoff_config "$config" -j 4 &
   pids+=($!)
   if [ ${#pids[@]} -eq 3 ]; then
@@ -53,12 +53,12 @@ for pid in "${pids[@]}"; do wait "$pid" || failed=$((failed + 1)); done
 run scan_shift make --no-print-directory sim-scan
 run reset_rtl make --no-print-directory sim-reset
 run reset_synthesized make --no-print-directory sim-reset-netlist
-run reset_final tests/sim/reset_four_state.sh --netlist build/port_eco/final.v
+run reset_final tests/sim/reset_four_state.sh --netlist build/ack_eco/final.v
 run reset_handoff tests/sim/reset_four_state.sh --netlist build/handoff/hpd.v
 run occ make --no-print-directory sim-occ
 run occ_final make --no-print-directory sim-occ-final
 run clock_report make --no-print-directory clock-report-routed
-run floorplan env CHECK_FLOORPLAN_DB=build/flow/floorplan.odb CHECK_DB=build/port_eco/final.odb \
+run floorplan env CHECK_FLOORPLAN_DB=build/flow/floorplan.odb CHECK_DB=build/ack_eco/final.odb \
   openroad -exit -no_init -threads 8 tests/flow/check_floorplan.tcl
 run cells make --no-print-directory cell-report
 run pictures make --no-print-directory pictures

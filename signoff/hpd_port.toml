@@ -56,24 +56,3 @@ name = "port_patch_swapped_input"
 build = "make port-logic PORT_PATCH=tests/cases/port_patch_swapped.tcl"
 fails = "equiv"
 needs = ["build/metal_eco/final.odb", "build/port_eco/synth.v"]
-
-# Hand-off views, committed at the release and rebuilt by make handoff ahead of sign-off
-[[rebuilt]]
-committed = "handoff/hpd.lef"
-built = "build/handoff/hpd.lef"
-
-[[rebuilt]]
-committed = "handoff/hpd_*.lib"
-built = "build/handoff/hpd_*.lib"
-
-[[rebuilt]]
-committed = "handoff/hpd_*.sdc"
-built = "build/handoff/hpd_*.sdc"
-
-[[rebuilt]]
-committed = "handoff/hpd_pin_order.txt"
-built = "build/handoff/hpd_pin_order.txt"
-
-[[rebuilt]]
-committed = "handoff/hpd_spares.txt"
-built = "build/handoff/hpd_spares.txt"

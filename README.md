@@ -11,11 +11,47 @@ A 144-bit link bus passes through on clk_sys with a latency of exactly two
 cycles, and firmware reaches the block through a request/acknowledge register
 port on clk_reg.
 
-![Placement by unit with the spare groups, release 1.4 (run 18)](runs/18_place.png)
+![Placement by unit with the spare groups, release 1.5 (run 20)](runs/20_place.png)
+
+**Release 1.5: SIGNOFF PASS with `--record` (run 20).** Release 1.5 is the
+block's hand-off. It mends the register port's handshake across resets by a
+functional ECO on release 1.4's routed database (doc/plan.rst, Release 1.5
+functional ECO). After a reset the port and the controller no longer
+disagree about whether the held request was answered:
+- A reset that clears `reg_ack` in its cycle, before the controller samples
+  it, no longer hangs the port. The acknowledge is raised again at the third
+  clk_reg edge after `rst_reg_n` rises, with the read data of the access
+  already made, and a SCRATCH write that the reset cleared is made again.
+- A request answered before a reset of all three domains and still held is
+  not taken again until `reg_req` has been low, while one whose transfer the
+  reset dropped is still served.
+
+The port keeps both facts through every reset in registers that follow
+`reg_req`, so after power-up `reg_req` must be low at one clk_reg edge before
+the first request (interface specification, Register port and Resets;
+doc/integration.rst, Resets). The RTL and testbench changes are
+`eco/rtl_ack.patch` and `eco/tb_ack.patch`, applied after release 1.4's
+patches, and `flow/func_eco.tcl` applies the patch list `eco/ack_patch.tcl`.
+Its sign-off configuration is `signoff/hpd_ack.toml`. `signoff run
+signoff/hpd_ack.toml --record` on run 20's build (runs/20_release_1_5.rst)
+gave SIGNOFF PASS (32 checks passed; levels not applicable, record written to
+runs/signoff.csv), and the scan shift, clock report and floorplan checks
+passed on it. The targets table gives release 1.5 from run 20.
+
+Against release 1.4, the ECO adds 118 cells (35 registers with no reset, 64
+multiplexers, 10 gates and 9 buffers) and no antenna diode, moves, resizes
+or removes nothing, and routes 205 nets again (+16.1 mm of signal wire).
+clk_sys setup at slow stays +0.057 ns and hold +0.072 ns, power goes from
+55.43 to 55.49 mW (clock network 17.53 to 17.55 mW), and the own clock
+report reads clk_sys insertion 2.635 ns and skew 0.353 ns, and clk_reg
+0.993 and 0.109 ns. The hand-off Liberty models and SDC files changed in
+their figures and reference registers; the LEF, pin order and spare list did
+not. The block's reset rule changed for the chip: `reg_req` must be low at
+one clk_reg edge after power-up before the first request.
 
 **Release 1.4 at commit 297286c: SIGNOFF PASS.** Release 1.4 mends two faults of release 1.3's
 function by a functional ECO on release 1.3's routed database (doc/plan.rst,
-Release 1.4 functional ECO), and is the block's hand-off:
+Release 1.4 functional ECO):
 - The register port no longer forgets across `rst_reg_n` what it has handed
   to a bank or answered. A request held through the reset acts once and is
   acknowledged once, an answered request is not taken again until `reg_req`
@@ -42,9 +78,10 @@ records and a picture. Run 19 (runs/19_release_1_4_clean.rst) then ran
 on a machine that held no earlier build. It rebuilt every release from
 synthesis, gave SIGNOFF PASS with `--release` for all six configurations
 (hpd_port 33 checks passed), and passed all 18 own checks. Its hand-off
-views equal the committed ones, and its figures equal run 18's. The targets
-table gives release 1.4, and the figures of this paragraph and the table
-come from run 18, and from run 19 where they are the same.
+views equal the committed ones, and its figures equal run 18's. The figures
+of this paragraph come from run 18, and from run 19 where they are the same.
+`make signoff` still runs `signoff/hpd_port.toml` on release 1.4's
+database, without the hand-off views, which are now release 1.5's.
 
 Against release 1.3, the ECO adds 40 cells and 7 antenna diodes and replaces
 one gate, moves or resizes nothing, and routes 153 nets again (+8.8 mm of
@@ -59,7 +96,7 @@ all three resets must be low together (doc/integration.rst, Resets).
 **Release 2.0: not released.** Release 2.0 implements release 1.3's function
 anew for a full-mask tape-out and recovers the cells that the release 1.x
 flow added (doc/plan.rst, Area recovery (release 2.0)). It does not carry
-release 1.4's mends. Its flow (`flow/area`, `make area-eco area-gds`, build
+release 1.4's and 1.5's mends. Its flow (`flow/area`, `make area-eco area-gds`, build
 folder build/area, `signoff/hpd_area.toml`) is outside `make signoff` and CI;
 its last routed layout is run 17 at commit 33e4ca7
 (runs/17_release_2_0_first_route.rst). That layout misses the specification's
@@ -189,26 +226,26 @@ design review. The changes of release 1.1 are the patches in `eco/`.
 
 ## Targets
 
-Every figure is sign-off's (`signoff run signoff/hpd_port.toml --record`,
-run 18) unless the row names an own check or the flow. Spare cells are
-counted apart: the cell report counts 49,427 design cells on release 1.4's
+Every figure is sign-off's (`signoff run signoff/hpd_ack.toml --record`,
+run 20) unless the row names an own check or the flow. Spare cells are
+counted apart: the cell report counts 49,545 design cells on release 1.5's
 database, and 910 spare cells.
 
-| Target | Specification | Release 1.4 (run 18) |
+| Target | Specification | Release 1.5 (run 20) |
 | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, `--release`: 33 checks passed |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, `--record`: 32 checks passed |
 | Record interval | 640 ns (639,000 to 641,000 ps) | 639,975 ps (bench `test=workload`) |
-| Setup, slow (1.08 V, 125 C), func / capture / shift | no violation | +0.057 / +0.057 / +1.969 ns; typical and fast (func) +2.319 and +2.653 ns |
+| Setup, slow (1.08 V, 125 C), func / capture / shift | no violation | +0.057 / +0.057 / +1.864 ns; typical and fast (func) +2.318 and +2.652 ns |
 | Hold, every mode and corner | no violation | +0.072 ns worst (func, capture and shift at fast) |
-| Insertion delay, pin to sinks, controller included (func and capture) | 2.7 ns or less; clk_sys no later than release 1.2's 2.642 ns (own goal) | clk_sys 2.631 ns slow and 1.126 fast, clk_adc 2.346, clk_reg 0.970 (clk_scan in capture 1.444), own clock report |
-| Skew per domain | 0.6 ns or less | clk_sys 0.353, clk_adc 0.156, clk_reg 0.095 ns at slow, own clock report |
-| Power on the workload (own goals, release 1.2's) | clock network 18.0 mW, total 56.0 mW | 17.53 mW and 55.43 mW (release 1.3: 17.50 and 55.36) |
-| Static IR drop | 3% or less per rail | 0.15% (1.78 mV) on VSS, 0.13% on VDD, at 55.4 mW |
+| Insertion delay, pin to sinks, controller included (func and capture) | 2.7 ns or less; clk_sys no later than release 1.2's 2.642 ns (own goal) | clk_sys 2.635 ns slow and 1.127 fast, clk_adc 2.346, clk_reg 0.993 (clk_scan in capture 1.467), own clock report |
+| Skew per domain | 0.6 ns or less | clk_sys 0.353, clk_adc 0.156, clk_reg 0.109 ns at slow, own clock report |
+| Power on the workload (own goals, release 1.2's) | clock network 18.0 mW, total 56.0 mW | 17.55 mW and 55.49 mW (release 1.4: 17.53 and 55.43) |
+| Static IR drop | 3% or less per rail | 0.15% (1.78 mV), at 55.5 mW |
 | DRC, LVS, routing, antennas | no violation | 0 DRC markers, LVS clean, 0 router violations, no antenna net |
 | Outline (locked goals) | die 2,214,000 to 2,237,000 um2, aspect 1.59 to 1.61 | 1,886.88 x 1,179.36 um, 2,225,311 um2, aspect 1.5999 (unchanged) |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% lines, 99.1% branches; 28 of 30 (93%) and 18 of 20 control mutants (90%) caught |
-| Functional ECO (own goals in `signoff/hpd_port.toml`) | the patch's cells only | equivalence against the synthesis of release 1.4's RTL; frozen against release 1.3 (ports, pins, pin order, outline, placement, clock tree but the new sinks); 40 cells added by sign-off's count (the flow's report: 40 patch cells and 7 antenna diodes), 1 removed (the gate that the patch replaces), 0 moved or resized; 153 nets rerouted |
-| Scan shift through every chain | every chain shifts its length | PASS, 25 of 25 shifts (8 chains, 5,523 scan flops; the 138 free spare flops are off the chains), and the broken-chain bad input rejected |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% lines, 99.3% branches; 28 of 30 (93%) and 19 of 20 control mutants (95%) caught |
+| Functional ECO (own goals in `signoff/hpd_ack.toml`) | the patch's cells only | equivalence against the synthesis of release 1.5's RTL; frozen against release 1.4 (ports, pins, pin order, outline, placement, clock tree but the 35 new sinks); 118 cells added, 0 removed, moved or resized; 280 nets rerouted by sign-off's count (205 whose pins changed) |
+| Scan shift through every chain | every chain shifts its length | PASS, 25 of 25 shifts (8 chains, 5,558 scan flops, clk_reg's chain 151; the 138 free spare flops are off the chains), and the broken-chain bad input rejected |
 | Control outputs after reset (RTL, synthesized, final and hand-off netlists) | none unknown | PASS on all four, and the partial-reset bad input rejected |
 | OCC pulses, synthesized netlist and routed netlist with SDF at slow and fast | two full-width pulses per trigger, no runt, no edge while scan_en settles | PASS on the synthesized netlist, both bad inputs rejected; PASS on the routed netlist, 1,553 of 1,553 checks |
 | Clock report (insertion, skew, SRAM branches; func, capture, shift) | all pass | PASS, 54 passed, 0 failed, after its two bad inputs and a clk_sys insertion limit 1 ps under the tree, which it rejects |
@@ -242,6 +279,17 @@ pins, supply, clocks, budgets, resets, test modes, power and what is open.
 
 ## Closed and open
 
+Closed in release 1.5: the register port's acknowledge across resets (an
+acknowledge that a reset clears in its cycle is raised again once, with the
+data of the access already made; an answered request held through a reset of
+all three domains is not taken again), closed by the trials that
+`eco/tb_ack.patch` adds to `test=reset_reg` and `test=reset_min`, which fail
+on release 1.4's RTL (22 and 4 errors) and pass on release 1.5's RTL and
+netlists; the record rate after a clk_sys stop in the interface
+specification (Estimate record), checked at H = 8 against the RTL (the first
+two records within 651 ns each, the rest within 567 ns, in a scratch
+testbench).
+
 Closed in release 1.4: the register port's handshake across `rst_reg_n`
 (held requests served once, answered requests not taken again, no transfer
 while a stopped bank holds one) and acquisition on the restart mark at
@@ -269,6 +317,10 @@ and 5% OCV; electrical limits at every SRAM pin; antennas; clock insertion
 and skew; the crossings; every own check listed above.
 
 Open:
+- Release 1.5 has not been through `SIGNOFF_ARGS=--release make signoff`.
+- Release 1.4's ECO left one buffer of the old handshake reset tree
+  (`place13718`) driving a net with no load, and release 1.5 keeps it, since
+  its ECO removes no cell (runs/20_release_1_5.rst).
 - Run 18's sign-off run reported the handshake reset's synchronizer with an
   uncleared second stage (`u_rst_all.reset_stage2`) as a surviving mutant.
   Run 19's `--release` run and CI's mutant check at 500ac7c catch it with
@@ -313,11 +365,11 @@ Open:
 | `tb/` | self-checking top-level testbench (12 runs), as release 1.0 froze it |
 | `model/` | bit-exact reference model, its unit tests and the case generator |
 | `constraints/` | SDC by mode (func, shift, capture) |
-| `flow/` | synthesis settings and the Tcl stages, synthesis to the ECOs, the functional ECO stage (releases 1.1 and 1.4), the power recovery and its size table, the spare cells, the metal-only ECO and its held routing; `flow/handoff/` writes the views; `flow/area/` is release 2.0's flow, outside `make signoff` and CI |
+| `flow/` | synthesis settings and the Tcl stages, synthesis to the ECOs, the functional ECO stage (releases 1.1, 1.4 and 1.5), the power recovery and its size table, the spare cells, the metal-only ECO and its held routing; `flow/handoff/` writes the views; `flow/area/` is release 2.0's flow, outside `make signoff` and CI |
 | `tests/` | flow, simulation and view checks, and in `tests/cases/` their inputs and bad inputs |
 | `scripts/` | `make signoff` driver, GDS stream, pictures, wire RC calibration, endpoint tables, the DEF splice of the metal-only ECO |
-| `signoff/` | sign-off configurations of release 1.0 (`hpd.toml`), 1.1 (`hpd_eco.toml`), 1.2 (`hpd_power.toml`), 1.3 (`hpd_spare.toml` for the base layers, `hpd_metal.toml`) and 1.4 (`hpd_port.toml`), the shared parts, locked limits and the pending list; `hpd_area.toml` is release 2.0's |
-| `eco/` | the RTL and testbench patches of release 1.1 (`rtl.patch`, `tb.patch`), 1.3 (`rtl_reset.patch`, `tb_reset.patch`) and 1.4 (`rtl_port.patch`, `tb_port.patch`), their design files, and the patch lists of the functional ECOs (`patch.tcl`, `port_patch.tcl`) and the metal-only ECO (`metal_patch.tcl`) |
+| `signoff/` | sign-off configurations of release 1.0 (`hpd.toml`), 1.1 (`hpd_eco.toml`), 1.2 (`hpd_power.toml`), 1.3 (`hpd_spare.toml` for the base layers, `hpd_metal.toml`), 1.4 (`hpd_port.toml`) and 1.5 (`hpd_ack.toml`), the shared parts, locked limits and the pending list; `hpd_area.toml` is release 2.0's |
+| `eco/` | the RTL and testbench patches of release 1.1 (`rtl.patch`, `tb.patch`), 1.3 (`rtl_reset.patch`, `tb_reset.patch`), 1.4 (`rtl_port.patch`, `tb_port.patch`) and 1.5 (`rtl_ack.patch`, `tb_ack.patch`), their design files, and the patch lists of the functional ECOs (`patch.tcl`, `port_patch.tcl`, `ack_patch.tcl`) and the metal-only ECO (`metal_patch.tcl`) |
 | `handoff/` | the committed hand-off views and the spare list |
 | `doc/` | interface specification, plan, design review, verification, model, integration notes |
 | `runs/` | run table, run records, pictures, `signoff.csv` |
@@ -336,10 +388,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's unit tests and the case check, `signoff run signoff/hpd_port.toml
---only lock,design,bench,coverage,mutants` on release 1.4's RTL and testbench
+It runs the model's unit tests and the case check, `signoff run signoff/hpd_ack.toml
+--only lock,design,bench,coverage,mutants` on release 1.5's RTL and testbench
 (SIGNOFF PARTIAL, since `--only` leaves checks out), the four-state reset and
-clock-controller simulations on release 1.4's RTL and synthesis, release
+clock-controller simulations on release 1.5's RTL and synthesis, release
 1.0's flow through placement with its checks, and `signoff run --early` on the
 placed database.
 
@@ -376,8 +428,13 @@ the metal-only ECO on the spare-cell database into `build/metal_eco/`.
 synthesizes that RTL (`make port-synth`), copies the spare-cell database's
 global-route guides onto release 1.3's final database and runs the functional
 ECO on it into `build/port_eco/` (17 minutes at 8 threads in run 18).
-`make signoff` now judges release 1.4 (`signoff/hpd_port.toml`) and runs the
-own checks on `build/port_eco/`; `signoff/hpd_metal.toml` and
+`make ack-eco ack-gds` applies `eco/rtl_ack.patch` and `eco/tb_ack.patch`
+after release 1.4's patches in `build/ack_eco/src`, synthesizes that RTL
+(`make ack-synth`) and runs the functional ECO on release 1.4's final
+database into `build/ack_eco/` (9 minutes at 8 threads in run 20).
+`make signoff` now judges release 1.5 (`signoff/hpd_ack.toml`) and runs the
+own checks on `build/ack_eco/`; `signoff/hpd_port.toml` still judges release
+1.4, `signoff/hpd_metal.toml` and
 `signoff/hpd_spare.toml` still judge release 1.3, `signoff/hpd_power.toml`
 release 1.2, `signoff/hpd_eco.toml` release 1.1 and `signoff/hpd.toml`
 release 1.0. Release 2.0's flow (`make area-*`) is in neither `make signoff`
