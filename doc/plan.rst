@@ -1333,10 +1333,8 @@ the register it serves, at most three to a tie, and takes the clock leaf and
 scan enable of the nearest clk_reg flop there with room on its nets, whose
 chain it joins as in release 1.4. Release 1.4's final database was written
 by its own ECO and keeps its global-route guides, so this ECO starts from it
-as it is. Release 1.4 left one buffer of the old handshake reset tree
-(``place13718``) driving a net with no load, and guides copied from an
-earlier stage gave that net a route, which stopped the detailed router
-(DRT-0222). Its antenna diodes are named ``ack_antenna_*``. ``make
+as it is, with no guides copied. Its antenna diodes are named
+``ack_antenna_*``. ``make
 ack-logic`` writes the patched netlist without layout, for the equivalence
 check's bad-patch cases (``tests/cases/ack_patch_dropped.tcl``,
 ``tests/cases/ack_patch_swapped.tcl``).

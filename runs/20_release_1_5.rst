@@ -122,7 +122,38 @@ mutant check gave the same survivors as release 1.4's (9, 16 and 104), and
 none of its drawn mutants lies in the new logic of the port. Coverage is
 99.34% of lines and 99.28% of branches.
 
-Own checks run on this build before the release run: the scan shift (25 of
-25), the clock report (54 of 54) and the floorplan check (0 failures).
+Release run
+-----------
+
+``SIGNOFF_ARGS=--release make signoff`` then ran on a fresh clone of commit
+98b4e5c with a copy of this build folder. No stage ran again, and the clone's
+working tree was still clean after the run (59 minutes).
+
+.. code-block:: text
+
+   PASS handoff 130 s: 11 passed, 0 failed
+   PASS signoff_hpd_ack 696 s: SIGNOFF PASS hpd_ack: 33 passed; not applicable: levels
+   PASS signoff_hpd_spare 971 s: SIGNOFF PASS hpd_spare: 31 passed; not applicable: rebuilt, levels, faults
+   PASS signoff_hpd_metal 1068 s: SIGNOFF PASS hpd_metal: 32 passed; not applicable: rebuilt, levels
+   PASS signoff_hpd_port 1156 s: SIGNOFF PASS hpd_port: 32 passed; not applicable: rebuilt, levels
+   PASS signoff_hpd 926 s: SIGNOFF PASS hpd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS signoff_hpd_power 1014 s: SIGNOFF PASS hpd_power: 32 passed; not applicable: rebuilt, levels
+   PASS signoff_hpd_eco 1061 s: SIGNOFF PASS hpd_eco: 32 passed; not applicable: rebuilt, levels
+   PASS scan_shift 167 s: 25 passed, 0 failed
+   PASS reset_rtl 2 s: 1 passed, 0 failed
+   PASS reset_synthesized 12 s: 9 passed, 0 failed
+   PASS reset_final 17 s: 9 passed, 0 failed
+   PASS reset_handoff 15 s: 9 passed, 0 failed
+   PASS occ 12 s
+   PASS occ_final 75 s: 1553 passed, 0 failed
+   PASS clock_report 175 s: 54 passed, 0 failed
+   PASS floorplan 2 s: check_floorplan: 0 failures
+   PASS cells 13 s
+   PASS pictures 7 s: build/pictures/spares.png: 1200x828, 910 spare cells, 6 used
+   19 passed, 0 failed
+
+The hpd_ack record check passed (17 of 17), the placement picture is
+byte-equal to ``20_place.png``, and the mutant check gave the same
+survivors. Not run on release 1.5: a rebuild from an empty build folder.
 
 .. image:: 20_place.png

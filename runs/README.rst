@@ -199,7 +199,7 @@ ideal. Hold before the clock tree is not meaningful and is not listed.
      - +0.428 (flow)
      - +0.072 worst (capture at fast)
      - none (the 205 nets whose pins changed, 280 rerouted by sign-off's count)
-     - 0 router and 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF PASS (hpd_ack 32 checks with --record)
+     - 0 router and 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF PASS (hpd_ack 32 checks with --record; with --release at 98b4e5c, 33 checks, and all seven configurations and 19 own checks in ``make signoff``)
      - 49,545 design cells and 910 spare cells; 118 cells added; power 55.49 (clock network 17.55) mW
 
 From run 04 on, timing is extracted with the kit's nominal rules unless a row

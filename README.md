@@ -13,7 +13,7 @@ port on clk_reg.
 
 ![Placement by unit with the spare groups, release 1.5 (run 20)](runs/20_place.png)
 
-**Release 1.5: SIGNOFF PASS with `--record` (run 20).** Release 1.5 is the
+**Release 1.5 at commit 98b4e5c: SIGNOFF PASS.** Release 1.5 is the
 block's hand-off. It mends the register port's handshake across resets by a
 functional ECO on release 1.4's routed database (doc/plan.rst, Release 1.5
 functional ECO). After a reset the port and the controller no longer
@@ -35,8 +35,12 @@ patches, and `flow/func_eco.tcl` applies the patch list `eco/ack_patch.tcl`.
 Its sign-off configuration is `signoff/hpd_ack.toml`. `signoff run
 signoff/hpd_ack.toml --record` on run 20's build (runs/20_release_1_5.rst)
 gave SIGNOFF PASS (32 checks passed; levels not applicable, record written to
-runs/signoff.csv), and the scan shift, clock report and floorplan checks
-passed on it. The targets table gives release 1.5 from run 20.
+runs/signoff.csv). Then `SIGNOFF_ARGS=--release make signoff` on a clean
+checkout of commit 98b4e5c, with a copy of run 20's build folder in which no
+stage ran again, gave SIGNOFF PASS with `--release` for all seven
+configurations (hpd_ack 33 checks passed, the record within 2%) and passed
+all 19 own checks. The targets table gives release 1.5, and the figures of
+this paragraph and the table come from run 20.
 
 Against release 1.4, the ECO adds 118 cells (35 registers with no reset, 64
 multiplexers, 10 gates and 9 buffers) and no antenna diode, moves, resizes
@@ -233,7 +237,7 @@ database, and 910 spare cells.
 
 | Target | Specification | Release 1.5 (run 20) |
 | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, `--record`: 32 checks passed |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, `--release` at 98b4e5c: 33 checks passed |
 | Record interval | 640 ns (639,000 to 641,000 ps) | 639,975 ps (bench `test=workload`) |
 | Setup, slow (1.08 V, 125 C), func / capture / shift | no violation | +0.057 / +0.057 / +1.864 ns; typical and fast (func) +2.318 and +2.652 ns |
 | Hold, every mode and corner | no violation | +0.072 ns worst (func, capture and shift at fast) |
@@ -317,7 +321,6 @@ and 5% OCV; electrical limits at every SRAM pin; antennas; clock insertion
 and skew; the crossings; every own check listed above.
 
 Open:
-- Release 1.5 has not been through `SIGNOFF_ARGS=--release make signoff`.
 - Release 1.4's ECO left one buffer of the old handshake reset tree
   (`place13718`) driving a net with no load, and release 1.5 keeps it, since
   its ECO removes no cell (runs/20_release_1_5.rst).
