@@ -168,6 +168,12 @@ all modules (one more proved equivalent) and 19 of 20 in control logic. The
 survivors are 9, 16 and 104; 104 is the same change as mutant 103 of the table
 above, numbered anew in release 1.4's draw.
 
+On release 1.5's RTL and testbench (``signoff/hpd_ack.toml``), the mutant
+check of the ``--release`` run at 98b4e5c (run 20) catches 28 of 30 mutants
+over all modules and 19 of 20 in control logic, with the same survivors, 9,
+16 and 104. None of the drawn mutants lies in the register port's new logic.
+Coverage is 99.34% of lines and 99.28% of branches.
+
 On release 1.1's RTL and testbench the same command
 (``signoff run signoff/hpd_eco.toml --only bench,coverage,mutants -j 6``)
 passes with 99.3% of lines and 99.3% of branches covered and 28 of 30
