@@ -73,6 +73,13 @@ $(STAMPS)/eco: $(FLOW_BUILD)/eco1.odb FORCE
 $(STAMPS)/eco3: $(FLOW_BUILD)/eco2.odb FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< $(FLOW_BUILD)/eco2_slow.spef $(FLOW_BUILD)/eco2_fast.spef flow/eco.tcl flow/corners.tcl \
 	  flow/slack_report.tcl flow/settings.tcl constraints/hpd_common.sdc constraints/hpd_func.sdc $(KIT_VIEWS) $(FAST_VIEWS)
+$(STAMPS)/antenna: $(FLOW_BUILD)/eco3.odb FORCE
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< $(FLOW_BUILD)/eco3_slow.spef $(FLOW_BUILD)/eco3_fast.spef flow/sram_antennas.tcl \
+	  flow/eco_procs.tcl flow/corners.tcl flow/slack_report.tcl flow/settings.tcl constraints/hpd_common.sdc constraints/hpd_func.sdc \
+	  $(KIT_VIEWS) $(FAST_VIEWS)
+$(STAMPS)/eco4: $(FLOW_BUILD)/antenna.odb FORCE
+	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< $(FLOW_BUILD)/antenna_slow.spef $(FLOW_BUILD)/antenna_fast.spef flow/eco.tcl flow/corners.tcl \
+	  flow/slack_report.tcl flow/settings.tcl constraints/hpd_common.sdc constraints/hpd_func.sdc $(KIT_VIEWS) $(FAST_VIEWS)
 $(STAMPS)/timing: $(FLOW_BUILD)/place.odb FORCE
 	@$(STAMP) $@ --text "$(OPENROAD_VERSION)" $< flow/report_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 
@@ -98,9 +105,11 @@ hold: $(FLOW_BUILD)/hold.odb
 route: $(FLOW_BUILD)/route.odb
 
 # ECO stage on the routed database in three rounds: sizing and hold in func mode, hold in shift mode
-# with func's crossing bounds, and func again, which writes the final database, DEF and netlist.
+# with func's crossing bounds, and func again.
 # The last round is there because the shift round's rerouting took a clk_sys path to -0.207 ns
 # (run 11, u_ma_sec1.phase to u_dump_reader.out_lane).
+# Then the SRAM antenna diodes (flow/sram_antennas.tcl), whose rerouting took that path to -0.023 ns
+# (run 21), and a fourth round in func mode, which writes the final database, DEF and netlist.
 .PHONY: eco gds
 eco: $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/eco1.odb: $(STAMPS)/eco1
@@ -110,9 +119,15 @@ $(FLOW_BUILD)/eco1.odb: $(STAMPS)/eco1
 $(FLOW_BUILD)/eco2.odb: $(STAMPS)/eco
 	ECO_MODE=shift ECO_FROM=eco1 ECO_TO=eco2 /usr/bin/time -f "eco %e s" -o $(FLOW_BUILD)/reports/eco.time \
 	  $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1
-$(FLOW_BUILD)/final.odb: $(STAMPS)/eco3
-	ECO_MODE=func ECO_FROM=eco2 ECO_TO=final /usr/bin/time -f "eco3 %e s" -o $(FLOW_BUILD)/reports/eco3.time \
+$(FLOW_BUILD)/eco3.odb: $(STAMPS)/eco3
+	ECO_MODE=func ECO_FROM=eco2 ECO_TO=eco3 /usr/bin/time -f "eco3 %e s" -o $(FLOW_BUILD)/reports/eco3.time \
 	  $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco3.log 2>&1
+$(FLOW_BUILD)/antenna.odb: $(STAMPS)/antenna
+	ANTENNA_FROM=eco3 ANTENNA_TO=antenna /usr/bin/time -f "sram_antennas %e s" -o $(FLOW_BUILD)/reports/sram_antennas.time \
+	  $(OPENROAD) flow/sram_antennas.tcl > $(FLOW_BUILD)/sram_antennas.log 2>&1
+$(FLOW_BUILD)/final.odb: $(STAMPS)/eco4
+	ECO_MODE=func ECO_FROM=antenna ECO_TO=final /usr/bin/time -f "eco4 %e s" -o $(FLOW_BUILD)/reports/eco4.time \
+	  $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco4.log 2>&1
 
 # GDS from the final DEF
 gds: $(FLOW_BUILD)/final.gds

@@ -276,13 +276,52 @@ proc below_floor {delay corner floor} {
     -slack_max [expr {$floor - 1e-4}]]
 }
 # Lines of report_check_types on slew, capacitance and fanout violators (none when it writes nothing)
+# Slew, capacitance and fanout violators. Antenna diodes count in OpenSTA's fanout but not in the
+# limit, as in sign-off, so a fanout violator whose loads other than diodes are within the limit is
+# left out (the SRAM clock pins' diodes take five leaf nets to 9 pins, run 21).
 proc electrical_violations {} {
   set file $::out/reports/clock_power_electrical.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
-  set channel [open $file]
-  set lines [llength [lsearch -all -inline -not -exact [split [read $channel] \n] {}]]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file.all
+  set block [ord::get_db_block]
+  set kept {}
+  set violators 0
+  set section ""
+  set channel [open $file.all]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
+      lappend kept $line
+      continue
+    }
+    if {$section eq "fanout" && [regexp {^(\S+)/(\S+)\s+(\d+)\s+(\d+)\s+\(VIOLATED\)} $line -> inst_name pin limit]} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $inst_name]
+      }
+      if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+        error "clock_power_eco: fanout violator $inst_name/$pin is not in the database"
+      }
+      set loads 0
+      foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne [[ord::get_db] findMaster $::antenna_cell]} {
+          incr loads
+        }
+      }
+      if {$loads <= $limit} {
+        lappend kept "$line, $loads without antenna diodes"
+        continue
+      }
+    }
+    lappend kept $line
+    if {[string match *(VIOLATED)* $line]} {
+      incr violators
+    }
+  }
   close $channel
-  return $lines
+  set channel [open $file w]
+  puts $channel [join $kept \n]
+  puts $channel "violators: $violators"
+  close $channel
+  return $violators
 }
 proc needs_repair {} {
   global setup_floor hold_floor mode

@@ -10,7 +10,7 @@ summary=$out/summary.txt
 : > "$summary"
 failed=0
 
-# run NAME COMMAND...: one summary line, with the command's last line
+# run NAME COMMAND...: one summary line, with the command's last line; fails with the command
 run() {
   local name=$1
   shift
@@ -21,6 +21,7 @@ run() {
   else
     echo "FAIL $name $((SECONDS - start)) s: $(tail -n 1 "$log"), $log" | tee -a "$summary"
     failed=$((failed + 1))
+    return 1
   fi
 }
 
@@ -44,6 +45,19 @@ for config in ${SIGNOFF_EARLIER:-hpd_port hpd_metal hpd_spare hpd_power hpd_eco 
   signoff_config "$config" -j 4 &
   pids+=($!)
   if [ ${#pids[@]} -eq 3 ]; then
+    for pid in "${pids[@]}"; do wait "$pid" || failed=$((failed + 1)); done
+    pids=()
+  fi
+done
+for pid in "${pids[@]}"; do wait "$pid" || failed=$((failed + 1)); done
+
+# The antenna rule on every release's GDS with the SRAMs' own metal and gates, which sign-off does not
+# see (tests/flow/antenna_strict.sh), four layouts at a time
+pids=()
+for layout in ${ANTENNA_LAYOUTS:-ack_eco port_eco metal_eco spare power_eco eco flow}; do
+  run "antenna_$layout" tests/flow/antenna_strict.sh "build/$layout/final.gds" "$out/antenna/$layout" &
+  pids+=($!)
+  if [ ${#pids[@]} -eq 4 ]; then
     for pid in "${pids[@]}"; do wait "$pid" || failed=$((failed + 1)); done
     pids=()
   fi
