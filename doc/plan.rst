@@ -865,7 +865,9 @@ back, which restores release 1.1's clock on that path; what is left goes to
 ``repair_timing`` with pin swaps and buffering only, so that no cell of
 release 1.1 moves or changes size outside the table. Hold delay cells go into
 fill beside where the repairer put them. ``repair_design`` runs only if
-Liberty's or the SDC's slew, capacitance or fanout limits break. The stage
+Liberty's or the SDC's slew, capacitance or fanout limits break, with
+antenna diodes aside in the fanout as in sign-off (the SRAM clock pins'
+diodes take five leaf nets to nine pins). The stage
 stops with an error if a cell of release 1.1 moves, is removed, or changes
 size outside the table.
 
@@ -890,6 +892,66 @@ ports stand in the RTL with outputs tied low. In the layout each
 ``scan_out`` leaves its chain through an AND with ``test_mode`` and a port
 buffer, so it stays low in function mode as the interface requires. The SRAMs' BIST inputs are tied
 inactive and their A_DLY and B_DLY inputs are tied to 1.
+
+SRAM antenna diodes
+-------------------
+
+OpenROAD's abstract of an SRAM gives each pin's gate area but none of the
+macro's own wire, and ``check_antennas`` counts a net's driver or diode for
+all of the net's metal at once. The kit's rule is judged in the GDS, where the
+macro's metal and gates count, and where a driver or diode protects a gate
+only from the metal layer that joins it to the gate on. Checked so
+(``tests/flow/antenna_strict.sh``, Verification), the routed database of
+release 1.0's third ECO round has two SRAM inputs over the rule,
+``u_ma2.u_ram/A_ADDR[5]`` and ``A_ADDR[7]``: each has two gates at a
+cumulative ratio of 221.9 and 219.3 up to Metal4, against 200 (run 21; the
+check gives the gates' places, and the routes name the nets). Up
+to Metal3 the ratio is 67 to 75, and a long Metal4 route that joins the
+driver only on Metal5 adds 147 to 152. Every later
+release is built on that routing, so each had the same two nets.
+
+The stage ``flow/sram_antennas.tcl`` runs on the routed database after the
+third ECO round. It puts an ``sg13g2_antennanp`` into the nearest fill beside
+each SRAM input, driven or tied off, and beside each cell input that an SRAM
+output drives, and routes those nets again (incremental global route, each
+net's wires destroyed, detailed route). A tie cell does not stand in for a
+diode, since the tie cells of the SRAM inputs stand up to 99 um from their
+pins (median 22 um) in run 21's placement. The nets that a cell or an SRAM
+drives take the nearest fill first, the tied inputs what is left. The
+diodes take the names ``sram_antenna_1`` to ``sram_antenna_1881`` in that
+order, and the stage lists each with its net, pin and distance in
+``build/flow/reports/sram_antennas_diodes.txt``.
+
+.. list-table:: The stage in run 21
+   :header-rows: 1
+
+   * - Item
+     - Run 21
+   * - diodes beside SRAM inputs that cells drive
+     - 380, the farthest 55.2 um from its pin (with the next row)
+   * - diodes beside cell inputs that SRAM outputs drive
+     - 265
+   * - diodes beside tied SRAM inputs
+     - 1,236, the farthest of all diodes 77.6 um from its pin
+   * - nets routed again
+     - 1,877, 0 router violations, 0 antenna nets by ``check_antennas``
+   * - clk_sys setup at slow, func
+     - +0.060 ns before, -0.023 ns after
+   * - clk_sys hold at fast, func
+     - +0.100 ns before, +0.073 ns after
+
+The rerouting moved neighbouring wires, and the net of ``_85068_``, a
+``nand2_1`` on the path from ``u_ma_sec1.phase[0]`` to
+``u_dump_reader.out_lane[0]``, went from 0.059 to 0.068 pF, which took that
+path from +0.060 to -0.023 ns. A fourth ECO round (``flow/eco.tcl`` in func
+mode, as the third) follows the stage and writes the final database. It
+resized 2 cells up and routed 5 nets again, which gave clk_sys setup at slow
++0.123 ns, with hold unchanged. No diode moves in it, since its legalization
+moves only new and resized cells.
+
+Every later release is an ECO on this database, so each keeps the diodes. Its
+patch changes no net at an SRAM pin, and the check runs on each release's GDS
+in ``make signoff``.
 
 Release 1.1 functional ECO
 --------------------------
@@ -1343,8 +1405,8 @@ Area recovery (release 2.0)
 ---------------------------
 
 Release 2.0 implements release 1.3's function anew for the next full-mask
-tape-out. Its layout carries every release's history: three ECO rounds, a
-functional patch, clock buffers resized after routing, and spares put into
+tape-out. Its layout carries every release's history: three ECO rounds, the
+SRAM antenna diodes and a fourth round, a functional patch, clock buffers resized after routing, and spares put into
 fill after routing. About 11,800 of its 50,351 placed cells come from the
 flow, not from synthesis. The new flow (``flow/area/``, build folder
 ``build/area``) synthesizes release 1.3's RTL (``rtl/`` with

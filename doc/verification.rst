@@ -311,6 +311,29 @@ with 0.73 ns high pulses. As in the unit-delay run, the cell models have no
 setup window, so the sweep shows neither metastability nor a setup violation at
 a gate's enable, and the clk_reg mux is not covered.
 
+Antennas in the GDS
+-------------------
+
+Sign-off's antenna check reads the database, where an SRAM is an abstract
+without its own wire, so a net into or out of an SRAM can break the kit's rule
+in the GDS while it passes. ``tests/flow/antenna_strict.sh GDS FOLDER`` runs
+the kit's antenna deck in KLayout on the GDS, from a copy that it writes into
+FOLDER at run time, in which a net's metal on a layer counts as long as no
+diode or driver is joined to the gate at that layer, and the ratio without a
+diode then applies to every gate. It fails if an edit of the deck did not
+take, if KLayout stops, if the report lacks a category, or on any marker, and
+prints each marker's category, place and cumulative ratio. ``make signoff``
+runs it on the GDS of all seven releases, two at a time at 4 threads beside
+the sign-off runs.
+
+It is seen to fail on the GDS of release 1.0's routed database before the
+SRAM antenna diodes (``build/flow/eco3.gds``, streamed with
+``GDS_STEM=eco3 scripts/flow/gds.sh``, run 21): 16 markers, four gates inside
+``u_ma2`` at 221.9 and 219.3 on Metal4 and on each layer above, two on each
+of ``A_ADDR[5]`` and ``A_ADDR[7]`` as their routes show
+(runs/21_sram_antennas.rst; plan, SRAM antenna diodes). That run took
+586 s and 2.4 GB.
+
 Scan shift
 ----------
 

@@ -40,40 +40,40 @@ set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # Link bus
-set_input_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.work_q[11]$_DFFE_PN0P_/CLK}] -max 3.5 [get_ports link_in_data*]
-set_input_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.work_q[11]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports link_in_data*]
-set_output_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.work_q[11]$_DFFE_PN0P_/CLK}] -max 3.5 [get_ports link_out_data*]
-set_output_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.work_q[11]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports link_out_data*]
+set_input_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.read_tap[3]$_DFFE_PN0P_/CLK}] -max 3.5 [get_ports link_in_data*]
+set_input_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.read_tap[3]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports link_in_data*]
+set_output_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.read_tap[3]$_DFFE_PN0P_/CLK}] -max 3.5 [get_ports link_out_data*]
+set_output_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.read_tap[3]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports link_out_data*]
 
 # Estimate record
-set_output_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.work_q[11]$_DFFE_PN0P_/CLK}] -max 2.8 [get_ports est_*]
-set_output_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.work_q[11]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports est_*]
+set_output_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.read_tap[3]$_DFFE_PN0P_/CLK}] -max 2.8 [get_ports est_*]
+set_output_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.read_tap[3]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports est_*]
 
 # ADC bus, forwarded with clk_adc, so it counts from the clk_adc pin
 set_input_delay -clock clk_adc -max 4.5 [get_ports {adc_data* adc_ovr}]
 set_input_delay -clock clk_adc -min 0.0 [get_ports {adc_data* adc_ovr}]
 
 # Register port
-set_input_delay -clock clk_reg -reference_pin [get_pins {u_regport.kept_rdata[31]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set_input_delay -clock clk_reg -reference_pin [get_pins {u_regport.kept_rdata[31]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set_output_delay -clock clk_reg -reference_pin [get_pins {u_regport.kept_rdata[31]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {reg_ack reg_rdata*}]
-set_output_delay -clock clk_reg -reference_pin [get_pins {u_regport.kept_rdata[31]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {reg_ack reg_rdata*}]
+set_input_delay -clock clk_reg -reference_pin [get_pins {u_regport.reg_rdata[2]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay -clock clk_reg -reference_pin [get_pins {u_regport.reg_rdata[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay -clock clk_reg -reference_pin [get_pins {u_regport.reg_rdata[2]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {reg_ack reg_rdata*}]
+set_output_delay -clock clk_reg -reference_pin [get_pins {u_regport.reg_rdata[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {reg_ack reg_rdata*}]
 
 # Scan inputs, each timed on the domain of its chain's first flop
-set_input_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.work_q[11]$_DFFE_PN0P_/CLK}] -max 2.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set_input_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.work_q[11]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set_input_delay -clock clk_adc -reference_pin [get_pins {g_lane[3].u_nco.increment[25]$_DFF_PN0_/CLK}] -max 4.0 [get_ports {scan_in[5] scan_in[6]}]
-set_input_delay -clock clk_adc -reference_pin [get_pins {g_lane[3].u_nco.increment[25]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_in[5] scan_in[6]}]
-set_input_delay -clock clk_reg -reference_pin [get_pins {u_regport.kept_rdata[31]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_in[7]}]
-set_input_delay -clock clk_reg -reference_pin [get_pins {u_regport.kept_rdata[31]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.read_tap[3]$_DFFE_PN0P_/CLK}] -max 2.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_input_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.read_tap[3]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_input_delay -clock clk_adc -reference_pin [get_pins {g_lane[2].u_nco.sine[5]$_DFF_PN0_/CLK}] -max 4.0 [get_ports {scan_in[5] scan_in[6]}]
+set_input_delay -clock clk_adc -reference_pin [get_pins {g_lane[2].u_nco.sine[5]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_in[5] scan_in[6]}]
+set_input_delay -clock clk_reg -reference_pin [get_pins {u_regport.reg_rdata[2]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_reg -reference_pin [get_pins {u_regport.reg_rdata[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
 
 # Scan outputs, each timed on the domain of its chain's last flop (chains 0 to 4 clk_sys, 5 and 6 clk_adc, 7 clk_reg)
-set_output_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.work_q[11]$_DFFE_PN0P_/CLK}] -max 2.8 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
-set_output_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.work_q[11]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
-set_output_delay -clock clk_adc -reference_pin [get_pins {g_lane[3].u_nco.increment[25]$_DFF_PN0_/CLK}] -max 4.0 [get_ports {scan_out[5] scan_out[6]}]
-set_output_delay -clock clk_adc -reference_pin [get_pins {g_lane[3].u_nco.increment[25]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_out[5] scan_out[6]}]
-set_output_delay -clock clk_reg -reference_pin [get_pins {u_regport.kept_rdata[31]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_out[7]}]
-set_output_delay -clock clk_reg -reference_pin [get_pins {u_regport.kept_rdata[31]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.read_tap[3]$_DFFE_PN0P_/CLK}] -max 2.8 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_output_delay -clock clk_sys -reference_pin [get_pins {u_ma_sec2.read_tap[3]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_output_delay -clock clk_adc -reference_pin [get_pins {g_lane[2].u_nco.sine[5]$_DFF_PN0_/CLK}] -max 4.0 [get_ports {scan_out[5] scan_out[6]}]
+set_output_delay -clock clk_adc -reference_pin [get_pins {g_lane[2].u_nco.sine[5]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_out[5] scan_out[6]}]
+set_output_delay -clock clk_reg -reference_pin [get_pins {u_regport.reg_rdata[2]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_reg -reference_pin [get_pins {u_regport.reg_rdata[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
 
 # Asynchronous inputs
 # Resets assert asynchronously and are released through each domain's own synchronizer

@@ -201,6 +201,15 @@ ideal. Hold before the clock tree is not meaningful and is not listed.
      - none (the 205 nets whose pins changed, 280 rerouted by sign-off's count)
      - 0 router and 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF PASS (hpd_ack 32 checks with --record; with --release at 98b4e5c, 33 checks, and all seven configurations and 19 own checks in ``make signoff``)
      - 49,545 design cells and 910 spare cells; 118 cells added; power 55.49 (clock network 17.55) mW
+   * - 21
+     - aed8908 and the records; every release
+     - every release rebuilt from an empty build folder with the SRAM antenna diodes and a fourth ECO round in release 1.0's flow; ``signoff run --record`` for all seven configurations
+     - +0.048 / 0 (sign-off, release 1.5, func and capture); +0.123 release 1.0
+     - not read
+     - +0.072 worst (release 1.5, fast)
+     - none (1,877 nets routed again for 1,881 diodes)
+     - 0 router and 0 DRC markers, LVS clean, 0 antenna nets; own GDS antenna check 0 markers on all seven GDS (16 before the diodes); SIGNOFF PASS hpd, hpd_power, hpd_metal, hpd_port and hpd_ack (32 checks with --record); SIGNOFF FAIL hpd_eco and hpd_spare on one own goal each (nets rerouted 48 and 385 against 47 and 376)
+     - 1,881 SRAM antenna diodes; release 1.5 power 55.59 (clock network 17.64) mW
 
 From run 04 on, timing is extracted with the kit's nominal rules unless a row
 says otherwise; sign-off's slow corner takes 1.12 times that capacitance.
@@ -210,4 +219,4 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``, ``03_clock_tree
 ``08_fifth_route.rst``, ``09_sixth_route.rst``, ``10_seventh_route.rst``, ``11_release.rst``, ``12_functional_eco.rst``,
 ``13_release_1_1.rst``, ``14_release_1_2.rst``, ``15_release_1_3.rst``, ``16_release_2_0_trials.rst``,
 ``17_release_2_0_first_route.rst``, ``18_release_1_4.rst``, ``19_release_1_4_clean.rst``,
-``20_release_1_5.rst``.
+``20_release_1_5.rst``, ``21_sram_antennas.rst``.

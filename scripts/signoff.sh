@@ -28,6 +28,25 @@ run() {
 # Hand-off views first, since sign-off holds the committed ones equal to them
 run handoff make --no-print-directory handoff
 
+# The antenna rule on every release's GDS with the SRAMs' own metal and gates, which sign-off does not
+# see (tests/flow/antenna_strict.sh), two layouts at a time beside the sign-off runs; returns the
+# number that failed
+antenna_all() {
+  local count=0 pids=() pid
+  for layout in ${ANTENNA_LAYOUTS:-ack_eco port_eco metal_eco spare power_eco eco flow}; do
+    run "antenna_$layout" tests/flow/antenna_strict.sh "build/$layout/final.gds" "$out/antenna/$layout" &
+    pids+=($!)
+    if [ ${#pids[@]} -eq 2 ]; then
+      for pid in "${pids[@]}"; do wait "$pid" || count=$((count + 1)); done
+      pids=()
+    fi
+  done
+  for pid in "${pids[@]}"; do wait "$pid" || count=$((count + 1)); done
+  return "$count"
+}
+antenna_all &
+antenna_pid=$!
+
 # The verdict line decides; SIGNOFF OPEN exits 0 but is not signed off. Release 1.5 runs alone, then
 # the earlier releases' configurations three at a time.
 signoff_config() {
@@ -51,18 +70,8 @@ for config in ${SIGNOFF_EARLIER:-hpd_port hpd_metal hpd_spare hpd_power hpd_eco 
 done
 for pid in "${pids[@]}"; do wait "$pid" || failed=$((failed + 1)); done
 
-# The antenna rule on every release's GDS with the SRAMs' own metal and gates, which sign-off does not
-# see (tests/flow/antenna_strict.sh), four layouts at a time
-pids=()
-for layout in ${ANTENNA_LAYOUTS:-ack_eco port_eco metal_eco spare power_eco eco flow}; do
-  run "antenna_$layout" tests/flow/antenna_strict.sh "build/$layout/final.gds" "$out/antenna/$layout" &
-  pids+=($!)
-  if [ ${#pids[@]} -eq 4 ]; then
-    for pid in "${pids[@]}"; do wait "$pid" || failed=$((failed + 1)); done
-    pids=()
-  fi
-done
-for pid in "${pids[@]}"; do wait "$pid" || failed=$((failed + 1)); done
+wait "$antenna_pid"
+failed=$((failed + $?))
 
 run scan_shift make --no-print-directory sim-scan
 run reset_rtl make --no-print-directory sim-reset

@@ -1,0 +1,195 @@
+Run 21: SRAM antenna diodes, every release rebuilt
+==================================================
+
+Run 21 built every release from an empty build folder on a machine with no
+earlier build, with the SRAM antenna stage (doc/plan.rst, SRAM antenna
+diodes) added to release 1.0's flow, at 8 threads. The flow's scripts are
+those of commit aed8908. Every later release is an ECO on release 1.0's
+database, so each was built again on the database with the diodes.
+
+Antennas before the stage
+-------------------------
+
+``build/flow/eco3.gds`` is release 1.0's third ECO round, the database
+that was release 1.0's final one before the stage, streamed with
+``GDS_STEM=eco3 scripts/flow/gds.sh``. ``tests/flow/antenna_strict.sh`` on
+it (586 s, 2.4 GB, 4 threads):
+
+.. code-block:: text
+
+   Ant.b_Metal4 at (1256.88, 488.87): ratio 221.9
+   Ant.b_Metal4 at (1233.92, 490.47): ratio 219.3
+   Ant.b_Metal4 at (1256.88, 490.47): ratio 221.9
+   Ant.b_Metal4 at (1233.92, 488.87): ratio 219.3
+   (the same four gates again for Metal5, TopMetal1 and TopMetal2)
+   antenna_strict: 16 markers in 4 categories, 31 categories checked
+
+The four gates lie inside ``u_ma2``, about 45 um from its address pins. The
+check names no net, so the nets were found from the routes in
+``build/flow/eco3.def``: of the eight ``A_ADDR`` nets of ``u_ma2``,
+``A_ADDR[5]`` (``net14374``) and ``A_ADDR[7]`` (``net14372``) have the most
+Metal4, 150 and 154 um, against 101 to 142 um for the others, and both
+also run 247 to 310 um on Metal5. The markers' Metal4 share is 147 and 152
+of their ratio, and up to Metal3 it is 67 to 75.
+
+The stage
+---------
+
+.. code-block:: text
+
+   SRAM antenna diodes on eco3
+   diodes beside SRAM inputs and beside cell inputs that SRAM outputs drive: 1881
+     on nets that a cell or an SRAM drives: 645, farthest from its pin 55.23 um
+     on SRAM inputs tied off: 1236, farthest of all diodes from its pin 77.64 um
+   diodes added where check_antennas still reported a net: 0
+   nets rerouted: 1877
+
+Detailed routing ended with 0 violations, and ``check_antennas`` found no
+net. The 645 are 380 SRAM inputs that cells drive and 265 cell inputs that
+SRAM outputs drive. The median distance from pin to diode is 18.6 um for
+them and 32.0 um for the tied inputs (``reports/sram_antennas_diodes.txt``).
+
+Timing at extracted parasitics, func mode (flow's reports, 5% derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - third round
+     - after the diodes
+     - fourth round (final)
+   * - clk_sys setup, slow
+     - +0.060 ns
+     - -0.023 ns
+     - +0.123 ns
+   * - clk_sys hold, fast
+     - +0.100 ns
+     - +0.073 ns
+     - +0.073 ns
+   * - path delay setup, slow
+     - +0.087 ns
+     - +0.087 ns
+     - +0.150 ns
+
+The failing path was ``u_ma_sec1.phase[0]`` to ``u_dump_reader.out_lane[0]``,
+the path that the third round was added for: the net of ``_85068_``
+(``nand2_1``) went from 0.059 to 0.068 pF and its delay from 0.556 to
+0.616 ns. The fourth round sized 2 cells up and rerouted 5 nets. The new
+worst hold, +0.073 ns at fast, is ``u_dump_reader.rd_enable`` into the dump
+SRAM's ``B_REN``, whose net was rerouted to its diode.
+
+The later releases
+------------------
+
+The release 1.2 power recovery's second round found one port path below its
+hold floor, as in run 14 (``scan_in[6]`` into ``g_lane[0].u_nco.angle[1]``,
++0.050 ns after round 1), and five clock leaf nets at 9 pins, one more than
+Liberty's fanout limit of 8, since the diode at an SRAM clock pin counts in
+OpenSTA's fanout. Its ``repair_design`` for them stopped on RSZ-0074 (no
+global route to a pin of net ``_19348_``). The stage's electrical check now
+sets antenna diodes aside in the fanout, as sign-off does, and the round
+added the one delay cell (``hold18442``) and nothing else.
+
+.. code-block:: text
+
+   release 1.1   func_eco: 16 cells added (15 and 1 antenna diode), 2 removed, 39 nets with changed pins
+   release 1.2   889 clock buffers resized, 1 delay cell added
+   release 1.3   spare cells, then the metal-only ECO (23 nets with other routing)
+   release 1.4   port_eco: 41 cells added (40 and 1 antenna diode), 1 removed, 95 nets with changed pins
+   release 1.5   ack_eco: 118 cells added, 205 nets with changed pins
+
+Stage times (seconds, ``reports/*.time``):
+
+.. code-block:: text
+
+   release 1.0  floorplan 5  place 105  cts 75  grt 248  hold 83  route 738
+                eco1 479  eco 285  eco3 323  sram_antennas 419  eco4 577  gds 7
+   release 1.1  synth 33  func_eco 516  gds 6
+   release 1.2  power_eco rounds 501, 288, 82  gds 10
+   release 1.3  spare_cells 511  held_route 719  synth 33  gds 8 and 10
+   release 1.4  synth 35  port_eco 923  gds 10
+   release 1.5  synth 33  ack_eco 965  gds 9
+
+Two sign-off runs and two antenna checks ran beside the later stages, so
+their times are longer than run 19's.
+
+The GDS antenna check
+---------------------
+
+``tests/flow/antenna_strict.sh`` on each release's ``final.gds`` at 4
+threads:
+
+.. code-block:: text
+
+   release 1.0  build/flow/final.gds       0 markers, 542 s
+   release 1.1  build/eco/final.gds        0 markers, 623 s
+   release 1.2  build/power_eco/final.gds  0 markers, 764 s
+   release 1.3  build/spare/final.gds      0 markers, 788 s
+   release 1.3  build/metal_eco/final.gds  0 markers, 948 s
+   release 1.4  build/port_eco/final.gds   0 markers, 871 s
+   release 1.5  build/ack_eco/final.gds    0 markers, 768 s
+
+Sign-off records
+----------------
+
+``signoff run signoff/NAME.toml --record`` on this build for each
+configuration, each with its own ``--out``, two to four at a time beside the
+later stages; the hand-off views were built (``make handoff``) and the changed
+ones copied into ``handoff/`` before the hpd_ack run. Figures at slow are
+func's, hold is the worst of every mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup / hold (ns)
+     - Power (mW)
+     - Wire (mm)
+   * - hpd (release 1.0)
+     - SIGNOFF PASS, 29 passed
+     - +0.123 / +0.066
+     - 67.84
+     - 2,666.7
+   * - hpd_eco (release 1.1)
+     - SIGNOFF FAIL, 30 passed; goals: nets_rerouted 48 (at most 47)
+     - +0.123 / +0.066
+     - 67.86
+     - 2,668.6
+   * - hpd_power (release 1.2)
+     - SIGNOFF PASS, 31 passed
+     - +0.085 / +0.072
+     - 55.43
+     - 2,671.0
+   * - hpd_spare (release 1.3, base layers)
+     - SIGNOFF FAIL, 29 passed; goals: nets_rerouted 385 (at most 376)
+     - +0.083 / +0.072
+     - 55.44
+     - 2,684.3
+   * - hpd_metal (release 1.3)
+     - SIGNOFF PASS, 31 passed
+     - +0.083 / +0.072
+     - 55.46
+     - 2,687.3
+   * - hpd_port (release 1.4)
+     - SIGNOFF PASS, 31 passed
+     - +0.048 / +0.072
+     - 55.53
+     - 2,696.3
+   * - hpd_ack (release 1.5)
+     - SIGNOFF PASS, 32 passed
+     - +0.048 / +0.072
+     - 55.59 (clock network 17.64)
+     - 2,712.3
+
+The two goals that fail bound how many nets an earlier release's stage routed
+again. Release 1.1's functional ECO rerouted seven neighbouring nets whose
+pins did not change (``_02185_``, ``_33399_``, ``_34343_``, ``net12584``,
+``net16750``, ``net17624``, ``u_history.slot[3]``), where run 13 rerouted six
+(``u_combiner.tag_entry[13]`` instead of the first and the last). The
+spare-cell stage moved 245 neighbouring nets around its 140 tie nets, where
+run 15 moved 236 by sign-off's count. Both goals are kept at their old
+counts and the misses stand in ``signoff/pending``. Against run 20, release
+1.5's setup at slow moved from +0.057 to +0.048 ns, power from 55.49 to
+55.59 mW (clock network 17.55 to 17.64 mW), and sign-off's count of nets
+rerouted by its ECO from 280 to 285.
