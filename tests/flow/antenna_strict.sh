@@ -14,6 +14,9 @@ set -euo pipefail
 
 gds=${1:?GDS}
 out=${2:?output folder}
+# KLayout takes a relative report path from the GDS's folder, so both paths are made absolute
+gds=$(realpath -m "$gds")
+out=$(realpath -m "$out")
 threads=${ANTENNA_THREADS:-4}
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -s "$gds" ] || { echo "antenna_strict: no GDS at $gds" >&2; exit 1; }
@@ -32,6 +35,12 @@ done
 
 klayout -b -r "$deck" -rd input="$gds" -rd topcell="${ANTENNA_TOPCELL:-hpd}" -rd report="$report" -rd threads="$threads" \
   > "$out/antenna_strict.log" 2>&1 || { tail -n 5 "$out/antenna_strict.log" >&2; echo "antenna_strict: klayout stopped" >&2; exit 1; }
+# KLayout exits 0 when it cannot write the report
+if grep -q "^ERROR" "$out/antenna_strict.log" || [ ! -s "$report" ]; then
+  grep "^ERROR" "$out/antenna_strict.log" >&2 || true
+  echo "antenna_strict: klayout wrote no report, or an error" >&2
+  exit 1
+fi
 
 python3 - "$report" <<'EOF'
 import sys
