@@ -377,6 +377,11 @@ the port budgets count from it (next section). For clock balancing the chip
 brings each edge to the block's pin earlier than to the neighbours' registers
 by that mean.
 
+The table gives run 14 (release 1.2). On release 1.5 as run 21 built it,
+with the SRAM antenna diodes, the report reads in func at slow a latest
+clk_sys sink at 2.648 ns (skew 0.354 ns), clk_adc 2.330 ns (0.166 ns) and
+clk_reg 0.990 ns (0.110 ns).
+
 .. list-table:: Clock insertion from the block pin (ns), run 14 (release 1.2)
    :header-rows: 1
 

@@ -947,11 +947,15 @@ path from +0.060 to -0.023 ns. A fourth ECO round (``flow/eco.tcl`` in func
 mode, as the third) follows the stage and writes the final database. It
 resized 2 cells up and routed 5 nets again, which gave clk_sys setup at slow
 +0.123 ns, with hold unchanged. No diode moves in it, since its legalization
-moves only new and resized cells.
+moves only new and resized cells. On release 1.5 as run 21 built it, the own
+clock report reads clk_sys insertion 2.648 ns at slow, over the own goal of
+2.6425 ns (run 20: 2.635 ns); the specification's 2.7 ns holds.
 
-Every later release is an ECO on this database, so each keeps the diodes. Its
-patch changes no net at an SRAM pin, and the check runs on each release's GDS
-in ``make signoff``.
+Every later release is an ECO on this database, so each keeps the diodes. In
+run 21 each release's final database still had a diode on the net of every
+SRAM input and as many diodes as cell loads on the net of every SRAM output
+(a scratch script, not kept), and the GDS check runs on each release's GDS in
+``make signoff``.
 
 Release 1.1 functional ECO
 --------------------------

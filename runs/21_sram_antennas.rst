@@ -193,3 +193,63 @@ counts and the misses stand in ``signoff/pending``. Against run 20, release
 1.5's setup at slow moved from +0.057 to +0.048 ns, power from 55.49 to
 55.59 mW (clock network 17.55 to 17.64 mW), and sign-off's count of nets
 rerouted by its ECO from 280 to 285.
+
+Release run
+-----------
+
+``SIGNOFF_ARGS=--release make signoff`` at commit 566e180, with a clean
+working tree, in run 21's build folder, where no stage ran again.
+
+.. code-block:: text
+
+   PASS handoff 217 s: 11 passed, 0 failed
+   FAIL antenna_port_eco 817 s: FileNotFoundError: [Errno 2] No such file or directory: 'build/signoff/antenna/port_eco/antenna_strict.lyrdb'
+   FAIL antenna_ack_eco 847 s: FileNotFoundError: [Errno 2] No such file or directory: 'build/signoff/antenna/ack_eco/antenna_strict.lyrdb'
+   PASS signoff_hpd_ack 1041 s: SIGNOFF PASS hpd_ack: 33 passed; not applicable: levels
+   FAIL signoff_hpd_spare 1382 s: SIGNOFF FAIL hpd_spare (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+   FAIL signoff_hpd_spare: no SIGNOFF PASS
+   PASS signoff_hpd_metal 1627 s: SIGNOFF PASS hpd_metal: 32 passed; not applicable: rebuilt, levels
+   PASS signoff_hpd_port 1676 s: SIGNOFF PASS hpd_port: 32 passed; not applicable: rebuilt, levels
+   PASS signoff_hpd 1321 s: SIGNOFF PASS hpd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS signoff_hpd_power 1387 s: SIGNOFF PASS hpd_power: 32 passed; not applicable: rebuilt, levels
+   FAIL signoff_hpd_eco 1422 s: SIGNOFF FAIL hpd_eco (not signed off): 31 passed; failed: goals; not applicable: rebuilt, levels
+   FAIL signoff_hpd_eco: no SIGNOFF PASS
+   PASS scan_shift 436 s: 25 passed, 0 failed
+   PASS reset_rtl 6 s: 1 passed, 0 failed
+   PASS reset_synthesized 19 s: 9 passed, 0 failed
+   PASS reset_final 34 s: 9 passed, 0 failed
+   PASS reset_handoff 32 s: 9 passed, 0 failed
+   PASS occ 21 s: grep -q '^FAIL .*shift: .*short high' build/sim_occ/occ_scan_en_while_clk_scan_high.log
+   PASS occ_final 153 s: 1553 passed, 0 failed
+   FAIL clock_report 392 s: make[1]: *** [Makefile:746: clock-report-routed] Error 1
+   PASS floorplan 5 s: check_floorplan: 0 failures
+   PASS cells 26 s: ack_eco         0
+   PASS pictures 14 s: build/pictures/spares.png: 1200x828, 910 spare cells, 6 used
+   16 passed, 146 failed
+
+The run took 92 minutes. Of its own checks the clock report failed, on clk_sys
+insertion at slow in func and capture, 2.6477 ns at
+``u_dump_reader.capture_i[16]`` against the own goal of 2.6425 ns (52 passed,
+2 failed; run 20 read 2.635 ns). The cell report counts 49,543 design cells
+on release 1.5's database (run 20: 49,545).
+
+The GDS antenna checks of that run failed without judging a layout: KLayout
+took the relative report path (``build/signoff/antenna/...``) from the GDS's
+folder, could not write the report, and still exited 0, and the script then
+stopped on the missing report (ack_eco and port_eco). The other five were
+stopped by hand, so the run's count of failures includes that stop. Commit
+7a237f9 makes the script's paths absolute and fails it on an error line in
+KLayout's log or a missing report. The script of 7a237f9 then ran on all
+seven GDS and on the database before the diodes, three at a time at 4
+threads, with relative output folders (``build/antenna_check/NAME``):
+
+.. code-block:: text
+
+   release 1.5  ack_eco    0 markers, 901 s
+   release 1.4  port_eco   0 markers, 864 s
+   release 1.3  metal_eco  0 markers, 910 s
+   release 1.3  spare      0 markers, 911 s
+   release 1.2  power_eco  0 markers, 869 s
+   release 1.1  eco        0 markers, 875 s
+   release 1.0  flow       0 markers, 845 s
+   before the diodes, build/flow/eco3.gds: 16 markers (as above), exit 1, 770 s

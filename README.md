@@ -31,7 +31,16 @@ Antennas in the GDS). `make signoff` now runs it on all seven.
 `signoff run --record` on run 21's build gave SIGNOFF PASS for hpd_ack (32
 checks passed), hpd_port, hpd_metal, hpd_power and hpd, and SIGNOFF FAIL
 for hpd_eco and hpd_spare, each on one own goal that bounds the nets its
-stage routed again (Closed and open). Release 1.5 with the diodes is the
+stage routed again (Closed and open). `SIGNOFF_ARGS=--release make signoff`
+at commit 566e180 on that build gave SIGNOFF PASS with `--release` for
+hpd_ack (33 checks passed), hpd_port, hpd_metal, hpd_power (32 each) and hpd
+(30), and SIGNOFF FAIL for hpd_eco and hpd_spare on those goals. Its antenna
+checks failed on a path bug of the script without judging a layout; the
+script of commit 7a237f9 then found 0 markers on each of the seven GDS and
+16 on the database before the diodes (runs/21_sram_antennas.rst).
+Of that run's own checks the clock report failed, on clk_sys insertion at
+slow (2.648 ns against the own goal of 2.6425 ns; Closed and open), and the
+other 16 passed. Release 1.5 with the diodes is the
 block's hand-off; its hand-off Liberty models, SDC files and spare list
 changed, its LEF and pin order did not.
 The targets table gives release 1.5 as run 21 built it, and the figures of
@@ -256,21 +265,20 @@ design review. The changes of release 1.1 are the patches in `eco/`.
 ## Targets
 
 Every figure is sign-off's (`signoff run signoff/hpd_ack.toml --record`,
-run 21) unless the row names an own check or the flow. The rows of the own
-checks (insertion and skew, cell counts, scan shift, reset, OCC, clock
-report, floorplan, hand-off views) still give run 20 until `make signoff`
-runs on run 21's build. Spare cells are
-counted apart: the cell report counts 49,545 design cells on release 1.5's
+run 21) unless the row names an own check or the flow. The own checks' rows
+come from `SIGNOFF_ARGS=--release make signoff` at 566e180 on run 21's
+build. Spare cells are
+counted apart: the cell report counts 49,543 design cells on release 1.5's
 database, and 910 spare cells.
 
 | Target | Specification | Release 1.5 (run 21) |
 | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, `--release` at 98b4e5c: 33 checks passed |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, `--release` at 566e180: 33 checks passed |
 | Record interval | 640 ns (639,000 to 641,000 ps) | 639,975 ps (bench `test=workload`) |
 | Setup, slow (1.08 V, 125 C), func / capture / shift | no violation | +0.048 / +0.048 / +1.870 ns; typical and fast (func) +2.315 and +2.650 ns |
 | Hold, every mode and corner | no violation | +0.072 ns worst (func, capture and shift at fast) |
-| Insertion delay, pin to sinks, controller included (func and capture) | 2.7 ns or less; clk_sys no later than release 1.2's 2.642 ns (own goal) | clk_sys 2.635 ns slow and 1.127 fast, clk_adc 2.346, clk_reg 0.993 (clk_scan in capture 1.467), own clock report |
-| Skew per domain | 0.6 ns or less | clk_sys 0.353, clk_adc 0.156, clk_reg 0.109 ns at slow, own clock report |
+| Insertion delay, pin to sinks, controller included (func and capture) | 2.7 ns or less; clk_sys no later than release 1.2's 2.642 ns (own goal, limit 2.6425) | clk_sys 2.648 ns at slow, over the own goal by 5 ps (a miss, Closed and open); clk_adc 2.330, clk_reg 0.990 ns at slow; own clock report in func at slow, run 21 |
+| Skew per domain | 0.6 ns or less | clk_sys 0.354, clk_adc 0.166, clk_reg 0.110 ns at slow, own clock report in func, run 21 |
 | Power on the workload (own goals, release 1.2's) | clock network 18.0 mW, total 56.0 mW | 17.64 mW and 55.59 mW (run 20, before the SRAM antenna diodes: 17.55 and 55.49) |
 | Static IR drop | 3% or less per rail | 0.15% (1.78 mV), at 55.6 mW |
 | DRC, LVS, routing, antennas | no violation | 0 DRC markers, LVS clean, 0 router violations, no antenna net; own GDS antenna check with the SRAMs' metal: 0 markers on each of the seven releases' GDS |
@@ -280,7 +288,7 @@ database, and 910 spare cells.
 | Scan shift through every chain | every chain shifts its length | PASS, 25 of 25 shifts (8 chains, 5,558 scan flops, clk_reg's chain 151; the 138 free spare flops are off the chains), and the broken-chain bad input rejected |
 | Control outputs after reset (RTL, synthesized, final and hand-off netlists) | none unknown | PASS on all four, and the partial-reset bad input rejected |
 | OCC pulses, synthesized netlist and routed netlist with SDF at slow and fast | two full-width pulses per trigger, no runt, no edge while scan_en settles | PASS on the synthesized netlist, both bad inputs rejected; PASS on the routed netlist, 1,553 of 1,553 checks |
-| Clock report (insertion, skew, SRAM branches; func, capture, shift) | all pass | PASS, 54 passed, 0 failed, after its two bad inputs and a clk_sys insertion limit 1 ps under the tree, which it rejects |
+| Clock report (insertion, skew, SRAM branches; func, capture, shift) | all pass | FAIL, 52 passed, 2 failed: clk_sys insertion 2.6477 ns at slow in func and capture against the own goal of 2.6425 ns; its bad inputs rejected |
 | Floorplan and scan settings on the final database | macros, pins, keep-outs, layers, 8 chains | PASS, check_floorplan: 0 failures (clk_sys chains 733, 733, 734, 734, 733) |
 | Hand-off views and their checks | all pass | PASS, 11 passed, 0 failed |
 
@@ -392,8 +400,14 @@ Open:
 - The power recovery's detailed router rerouted 166 nets whose pins did not
   change (16 of them clock nets), and release 1.1's functional ECO six
   (runs/14_release_1_2.rst).
-- clk_sys insertion at slow is 2.642 ns, 4 ps later than release 1.1's
-  2.638 ns; 58 ps remain to 2.7 ns.
+- clk_sys insertion at slow is 2.648 ns in run 21 (at
+  `u_dump_reader.capture_i[16]`), over the own goal of release 1.2's
+  2.642 ns (limit 2.6425 ns in `tests/flow/clock_limits_release.tcl`), so
+  the own clock report fails; run 20 read 2.635 ns. On release 1.0's
+  database the diode stage and the fourth round moved that sink's clock
+  arrival by 0.2 ps (func at slow); where the later releases add the rest
+  of the 12 ps was not traced. 52 ps remain to the
+  specification's 2.7 ns. The goal stays.
 - The plan's double-width, double-spacing clock trunk is not used. Four
   attempts left trunk nets unconnected in the ECO's detailed routing (runs 04
   and 05, and side runs on the trees of runs 08 and 09); the trees meet the
