@@ -3,7 +3,7 @@ Estevan-HPD integration notes
 
 Estevan-HPD goes into the timing distribution chip as one hard block,
 ``hpd``, on IHP SG13G2. It is flat and holds six kit SRAM macros and
-49,388 placed cells and 910 spare cells (release 1.3, run 15), built with H = 4 harmonics, so the ID register
+49,543 design cells and 910 spare cells (release 1.5, run 21), built with H = 4 harmonics, so the ID register
 reads 0x48504404. The ADC bus and the test pins enter at the south edge, the
 estimate record, the register port and the domain resets of clk_sys and
 clk_reg sit at the north edge, and the 144-bit link bus enters at the west
@@ -12,9 +12,8 @@ comes in over TopMetal1 straps, and TopMetal2 above the block belongs to the
 chip.
 
 Every figure below names its run. The clock insertion table, the power
-breakdown and the IR drop come from run 14, the release 1.2 layout, which
-release 1.3 keeps within 0.3 ps of insertion and 0.03 mW of power (run 15);
-the README gives its other figures. The pin positions, supply straps and the
+breakdown of release 1.5 and the IR drop come from run 21, which built
+release 1.5, the block's hand-off; the README gives its other figures. The pin positions, supply straps and the
 current per strap were read from run 07's database and sign-off. The
 outline, the pin order and the supply grid are fixed by the flow's settings,
 so the positions are the same in every later run (the committed pin order
@@ -190,8 +189,8 @@ strap on all 24 VSS straps.
 The static IR drop is measured with the chip's supply modelled as TopMetal2
 straps 400 um apart, which cross every TopMetal1 strap at y = 190, 590 and
 990 um: sign-off's ir check feeds each net only at those 72 points
-(``[power]`` sources in the sign-off configuration). Run 14 gave 0.149%
-(1.78 mV) at 55.3 mW against the 3% limit (run 11: 0.186% at 67.8 mW). The figure holds if the chip's
+(``[power]`` sources in the sign-off configuration). Run 21 gave 0.149%
+(1.78 mV) at 55.6 mW for release 1.5 against the 3% limit. The figure holds if the chip's
 TopMetal2 straps cross the block at that pitch or closer, each with a via
 array on every block strap of its net. With whole straps held at the supply,
 run 07 gave 0.18%. The 3% limit per rail counts from the block's TopMetal1
@@ -377,12 +376,13 @@ the port budgets count from it (next section). For clock balancing the chip
 brings each edge to the block's pin earlier than to the neighbours' registers
 by that mean.
 
-The table gives run 14 (release 1.2). On release 1.5 as run 21 built it,
-with the SRAM antenna diodes, the report reads in func at slow a latest
-clk_sys sink at 2.648 ns (skew 0.354 ns), clk_adc 2.330 ns (0.166 ns) and
-clk_reg 0.990 ns (0.110 ns).
+The table gives release 1.5 as run 21 built it: the clock report of
+``make signoff`` at commit 63ec00b, and sign-off's clocks check of
+``signoff/hpd_ack.toml`` for the mean. The clk_sys insertion at slow is
+over the project's own goal of 2.6425 ns, and within the specification's
+2.7 ns.
 
-.. list-table:: Clock insertion from the block pin (ns), run 14 (release 1.2)
+.. list-table:: Clock insertion from the block pin (ns), run 21 (release 1.5)
    :header-rows: 1
 
    * - Clock and tree
@@ -395,104 +395,104 @@ clk_reg 0.990 ns (0.110 ns).
    * - clk_sys
      - func, capture
      - slow
-     - 2.289
-     - 2.642
-     - 0.353
-     - 2.331
+     - 2.294
+     - 2.648
+     - 0.354
+     - 2.336
    * - clk_sys
      - func, capture
      - fast
      - 0.955
-     - 1.129
-     - 0.174
-     - 0.987
+     - 1.131
+     - 0.176
+     - 0.989
    * - clk_adc
      - func, capture
      - slow
-     - 2.163
-     - 2.322
-     - 0.159
-     - 2.115
+     - 2.164
+     - 2.330
+     - 0.166
+     - 2.116
    * - clk_adc
      - func, capture
      - fast
      - 0.869
-     - 0.940
-     - 0.071
+     - 0.943
+     - 0.074
      - 0.883
    * - clk_reg
      - func
      - slow
-     - 0.870
-     - 0.932
-     - 0.062
-     - 0.836
+     - 0.880
+     - 0.990
+     - 0.110
+     - 0.869
    * - clk_reg
      - func
      - fast
-     - 0.349
-     - 0.367
-     - 0.018
-     - 0.344
+     - 0.352
+     - 0.388
+     - 0.036
+     - 0.356
    * - clk_scan on the clk_reg tree
      - capture
      - slow
-     - 1.339
-     - 1.401
-     - 0.062
-     - 1.282
+     - 1.364
+     - 1.474
+     - 0.110
+     - 1.329
    * - clk_scan on the clk_reg tree
      - capture
      - fast
-     - 0.531
-     - 0.549
-     - 0.018
-     - 0.525
+     - 0.539
+     - 0.575
+     - 0.036
+     - 0.543
    * - clk_scan on the clk_sys tree
      - shift
      - slow
-     - 2.375
-     - 2.727
-     - 0.353
-     - 2.309 (every tree)
+     - 2.389
+     - 2.742
+     - 0.354
+     - 2.317 (every tree)
    * - clk_scan on the clk_adc tree
      - shift
      - slow
-     - 2.191
-     - 2.350
-     - 0.159
+     - 2.204
+     - 2.371
+     - 0.166
      - (as above)
    * - clk_scan on the clk_reg tree
      - shift
      - slow
-     - 1.339
-     - 1.401
-     - 0.062
+     - 1.364
+     - 1.474
+     - 0.110
      - (as above)
    * - clk_scan on the clk_sys tree
      - shift
      - fast
-     - 0.972
-     - 1.146
-     - 0.174
-     - 0.963 (every tree)
+     - 0.975
+     - 1.151
+     - 0.176
+     - 0.966 (every tree)
    * - clk_scan on the clk_adc tree
      - shift
      - fast
-     - 0.859
-     - 0.930
-     - 0.071
+     - 0.864
+     - 0.938
+     - 0.074
      - (as above)
    * - clk_scan on the clk_reg tree
      - shift
      - fast
-     - 0.531
-     - 0.549
-     - 0.018
+     - 0.539
+     - 0.575
+     - 0.036
      - (as above)
 
 Slow is 1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C with
-minimum RC. The skew is taken over 3,667 clk_sys, 1,744 clk_adc and 118
+minimum RC. The skew is taken over 3,675 clk_sys, 1,744 clk_adc and 155
 clk_reg sinks, against the specification's 0.6 ns, and the insertion against
 its 2.7 ns.
 
@@ -505,10 +505,10 @@ but the ADC bus count from the mean clock arrival at the block's registers
 register pin for each clock. The ADC bus is forwarded with clk_adc, so its budget
 counts from the clk_adc pin. As an example, ``link_in_data`` may change at
 the west pins up to 3.5 ns after the clk_sys edge reaches the block's
-registers, which at slow is 2.331 + 3.5 = 5.83 ns after the edge at the
-clk_sys pin (run 14). Because every minimum delay is 0 ns, an input must also
-not change before the edge reaches the registers, 0.987 ns after the pin at
-fast (run 14). A chip tree that balanced the neighbours to the block's clock
+registers, which at slow is 2.336 + 3.5 = 5.84 ns after the edge at the
+clk_sys pin (run 21). Because every minimum delay is 0 ns, an input must also
+not change before the edge reaches the registers, 0.989 ns after the pin at
+fast (run 21). A chip tree that balanced the neighbours to the block's clock
 pin instead would break this hold assumption.
 
 .. list-table:: Port budgets in function and capture mode
@@ -652,26 +652,32 @@ Power at the slow and fast corners was not measured. Release 1.2 resized the
 clock tree's leaves (doc/plan.rst, Clock-tree power recovery), which took
 the clock network from 29.76 to 17.49 mW.
 
-.. list-table:: Power and static IR drop (sign-off power and ir checks), release 1.1 (run 13) and release 1.2 (run 14)
+.. list-table:: Power and static IR drop (sign-off power and ir checks), release 1.1 (run 13), release 1.2 (run 14) and release 1.5 (run 21)
    :header-rows: 1
 
    * - Item
      - Release 1.1
      - Release 1.2
+     - Release 1.5
    * - Total
      - 67.82 mW
      - 55.33 mW
+     - 55.59 mW
    * - Internal, switching, leakage
      - 50.63, 17.18 and 0.012 mW
      - 39.96, 15.36 and 0.012 mW
+     - 40.10, 15.47 and 0.012 mW
    * - Clock network, sequential, combinational
      - 29.76, 28.26 and 9.52 mW
      - 17.49, 28.04 and 9.53 mW
+     - 17.64, 28.14 and 9.54 mW
    * - SRAM macros
+     - 0.27 mW
      - 0.27 mW
      - 0.27 mW
    * - Static IR drop, worst rail
      - 0.186% (2.23 mV)
+     - 0.149% (1.78 mV)
      - 0.149% (1.78 mV)
 
 Dynamic IR drop and current density were not measured.
@@ -748,7 +754,7 @@ Some figures rest on the kit's SRAM models and are estimates.
 - Power, the static IR drop and the current per strap take the SRAMs from
   the kit's typical Liberty views only (1.20 V, 25 C), at the typical corner
   of the whole block. They are estimates. The SRAMs add 0.27 mW to the
-  55.33 mW of release 1.2 (run 14).
+  55.59 mW of release 1.5 (run 21).
 - Timing, insertion delays and the hand-off Liberty models use the kit's
   SRAM Liberty views at slow (1.08 V, 125 C) and fast. The kit has no SRAM
   view at -40 C, so the fast corner takes the one at 1.32 V and -55 C.

@@ -947,9 +947,12 @@ path from +0.060 to -0.023 ns. A fourth ECO round (``flow/eco.tcl`` in func
 mode, as the third) follows the stage and writes the final database. It
 resized 2 cells up and routed 5 nets again, which gave clk_sys setup at slow
 +0.123 ns, with hold unchanged. No diode moves in it, since its legalization
-moves only new and resized cells. On release 1.5 as run 21 built it, the own
-clock report reads clk_sys insertion 2.648 ns at slow, over the own goal of
-2.6425 ns (run 20: 2.635 ns); the specification's 2.7 ns holds.
+moves only new and resized cells. On release 1.0 the stage leaves clk_sys
+insertion at 2.634 ns at slow; on release 1.5 as run 21 built it, the own
+clock report reads 2.648 ns, over the own goal of 2.6425 ns, with the
+specification's 2.7 ns held. The ECOs of releases 1.2 to 1.5 add that
+time on the routing with the diodes (``signoff/pending``, row
+``clock_report``).
 
 Every later release is an ECO on this database, so each keeps the diodes. In
 run 21 each release's final database still had a diode on the net of every

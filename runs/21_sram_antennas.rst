@@ -253,3 +253,114 @@ threads, with relative output folders (``build/antenna_check/NAME``):
    release 1.1  eco        0 markers, 875 s
    release 1.0  flow       0 markers, 845 s
    before the diodes, build/flow/eco3.gds: 16 markers (as above), exit 1, 770 s
+
+clk_sys insertion by release
+----------------------------
+
+The release run's clock report failed on clk_sys insertion at slow, which
+the own goal holds at release 1.2's 2.642 ns (limit 2.6425 ns,
+``tests/flow/clock_limits_release.tcl``). ``tests/flow/clock_report.tcl`` in
+func at slow, with that limit, on each release's final database of this
+build, and before it runs 11 to 20 on the routing without the diodes:
+
+.. code-block:: text
+
+   release              latest sink                   runs 11 to 20   run 21
+   1.0  flow            u_dump_reader.capture_i[13]   2.638 ns        2.6343 ns
+   1.1  eco             u_dump_reader.capture_i[13]   2.638           2.6343
+   1.2  power_eco       u_dump_reader.capture_i[16]   2.6421          2.6426
+   1.3  spare           u_dump_reader.capture_i[16]   2.6424          2.6430
+   1.3  metal_eco       u_dump_reader.capture_i[16]   2.6424          2.6430
+   1.4  port_eco        u_dump_reader.capture_i[16]   2.6313          2.6444
+   1.5  ack_eco         u_dump_reader.capture_i[16]   2.6353          2.6477
+
+The clock path of ``u_dump_reader.capture_i[16]`` (``report_checks -from``
+its clock pin, ``-format full_clock_expanded``, func at slow with the
+extracted parasitics of each release, a scratch script) gives where the time
+goes. Arrival at the named pin, in ns, and the load of the net it drives in
+pF:
+
+.. code-block:: text
+
+                                         1.0             1.2             1.3 spare       1.4             1.5
+   u_occ_sys.u_gate.u_cell/GCLK          0.4442 0.0081   0.4403 0.0081   0.4403 0.0081   0.4402 0.0081   0.4408 0.0082
+   u_occ_sys.u_mux.u_out_inv/Y (inv_4)   0.9357 0.1780   0.9315 0.1780   0.9315 0.1780   0.9320 0.1788   0.9349 0.1791
+   clkbuf_regs_1_clk_sys/X               1.1858          1.1816          1.1816          1.1827          1.1860
+   clkbuf_3_0_0_clk_sys_root_regs/X      1.8620 0.0592   1.8580 0.0592   1.8581 0.0596   1.8595 0.0596   1.8628 0.0596
+   clkbuf_7_4__f_clk_sys_root_regs/X     2.3627          2.3574          2.3577          2.3591          2.3624
+   clkbuf_leaf_511_clk_sys_root_regs/A   2.4414          2.4504          2.4507          2.4522          2.4555
+   u_dump_reader.capture_i[16]/CLK       2.6264          2.6426          2.6430          2.6444          2.6477
+
+Two causes add up:
+
+- Release 1.2's power recovery rerouted ``clknet_7_4__leaf_clk_sys_root_regs``,
+  the net from ``clkbuf_7_4__f_clk_sys_root_regs`` to four buf_16 leaves,
+  whose pins did not change. Its wire went from 80.8 to 204.2 um on Metal2
+  and from 381.4 to 258.8 um on Metal4 (1,034.8 to 1,038.2 um in all, 24 to
+  33 vias; the route is the same in releases 1.2 to 1.5), and the wire delay
+  to ``clkbuf_leaf_511`` from 78.7 to 93.0 ps. That made
+  ``capture_i[16]`` the latest sink, 16 ps later than in release 1.0.
+- The ECOs of releases 1.3, 1.4 and 1.5 route wire beside the trunk, and
+  those of releases 1.4 and 1.5 beside the clk_sys controller's output net
+  ``clk_sys_root``, whose own route is the same in every release
+  (672.97 um). A trunk buffer's load goes from 0.0592 to 0.0596 pF in
+  release 1.3, and the controller's ``sg13g2_inv_4`` sees 0.1780 pF in
+  releases 1.2 and 1.3, 0.1788 in 1.4 and 0.1791 in 1.5. The latest sink
+  comes 0.4, 1.4 and 3.3 ps later in each.
+
+Before the diodes release 1.4 read 11 ps earlier than release 1.3 on its own
+extraction, which kept release 1.5 under the goal; that build is gone, so
+why the drop does not occur on the routing with the diodes was not traced.
+The miss stands in ``signoff/pending`` as the own row ``clock_report``, and
+the goal and the check stay as they are.
+
+Sign-off at 63ec00b
+-------------------
+
+``make signoff`` (without ``--release``) at commit 63ec00b, which adds the
+row ``clock_report`` to ``signoff/pending``, in run 21's build folder, where
+no stage ran again. Sign-off held the committed hand-off views equal to
+the ones that the run built.
+
+.. code-block:: text
+
+   PASS handoff 153 s: 11 passed, 0 failed
+   PASS antenna_ack_eco 500 s: antenna_strict: 0 markers in 0 categories, 31 categories checked
+   PASS antenna_port_eco 528 s: antenna_strict: 0 markers in 0 categories, 31 categories checked
+   PASS antenna_spare 464 s: antenna_strict: 0 markers in 0 categories, 31 categories checked
+   PASS antenna_metal_eco 473 s: antenna_strict: 0 markers in 0 categories, 31 categories checked
+   PASS signoff_hpd_ack 1424 s: SIGNOFF PASS hpd_ack: 33 passed; not applicable: levels
+   PASS antenna_eco 483 s: antenna_strict: 0 markers in 0 categories, 31 categories checked
+   PASS antenna_power_eco 496 s: antenna_strict: 0 markers in 0 categories, 31 categories checked
+   PASS antenna_flow 503 s: antenna_strict: 0 markers in 0 categories, 31 categories checked
+   PASS signoff_hpd_spare 1525 s: SIGNOFF OPEN hpd_spare (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+   FAIL signoff_hpd_spare: no SIGNOFF PASS
+   PASS signoff_hpd_port 1642 s: SIGNOFF PASS hpd_port: 32 passed; not applicable: rebuilt, levels
+   PASS signoff_hpd_metal 1642 s: SIGNOFF PASS hpd_metal: 32 passed; not applicable: rebuilt, levels
+   PASS signoff_hpd 1428 s: SIGNOFF PASS hpd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS signoff_hpd_power 1489 s: SIGNOFF PASS hpd_power: 32 passed; not applicable: rebuilt, levels
+   PASS signoff_hpd_eco 1523 s: SIGNOFF OPEN hpd_eco (not signed off): 31 passed; open: goals; not applicable: rebuilt, levels
+   FAIL signoff_hpd_eco: no SIGNOFF PASS
+   PASS scan_shift 183 s: 25 passed, 0 failed
+   PASS reset_rtl 3 s: 1 passed, 0 failed
+   PASS reset_synthesized 14 s: 9 passed, 0 failed
+   PASS reset_final 20 s: 9 passed, 0 failed
+   PASS reset_handoff 21 s: 9 passed, 0 failed
+   PASS occ 13 s: grep -q '^FAIL .*shift: .*short high' build/sim_occ/occ_scan_en_while_clk_scan_high.log
+   PASS occ_final 89 s: 1553 passed, 0 failed
+   FAIL clock_report 227 s: make[1]: *** [Makefile:746: clock-report-routed] Error 1
+   PASS floorplan 3 s: check_floorplan: 0 failures
+   PASS cells 18 s: ack_eco         0
+   PASS pictures 11 s: build/pictures/spares.png: 1200x828, 910 spare cells, 6 used
+   25 passed, 3 failed
+
+The run took 89 minutes. The script counts a SIGNOFF OPEN verdict as a
+pass line of the run and a failure of the sign-off, so hpd_eco and
+hpd_spare, whose only failed item is their row in ``signoff/pending``, each
+give one of the three failures. The third is the clock report, 52 passed and
+2 failed, on clk_sys insertion at slow in func and capture (2.6477 ns at
+``u_dump_reader.capture_i[16]``, limit 2.6425 ns); its rejected bad input
+(``tests/cases/clock_insertion_late.tcl``, limit 2.6467 ns) failed as it
+must. The cell report counts 49,543 placed design cells on release 1.5's
+database. The design is not signed off while the rows ``clock_report``,
+``hpd_eco:goals:nets_rerouted`` and ``hpd_spare:goals:nets_rerouted`` stand.

@@ -208,7 +208,7 @@ ideal. Hold before the clock tree is not meaningful and is not listed.
      - not read
      - +0.072 worst (release 1.5, fast)
      - none (1,877 nets routed again for 1,881 diodes)
-     - 0 router and 0 DRC markers, LVS clean, 0 antenna nets; own GDS antenna check 0 markers on all seven GDS (16 before the diodes); SIGNOFF PASS hpd, hpd_power, hpd_metal, hpd_port and hpd_ack (32 checks with --record); SIGNOFF FAIL hpd_eco and hpd_spare on one own goal each (nets rerouted 48 and 385 against 47 and 376)
+     - 0 router and 0 DRC markers, LVS clean, 0 antenna nets; own GDS antenna check 0 markers on all seven GDS (16 before the diodes); SIGNOFF PASS hpd, hpd_power, hpd_metal, hpd_port and hpd_ack (32 checks with --record); SIGNOFF FAIL hpd_eco and hpd_spare on one own goal each (nets rerouted 48 and 385 against 47 and 376), SIGNOFF OPEN with those goals in the pending list (``make signoff`` at 63ec00b); own clock report FAIL, clk_sys insertion 2.6477 ns at slow against the own goal of 2.6425 ns, every other own check passed
      - 1,881 SRAM antenna diodes; release 1.5 power 55.59 (clock network 17.64) mW
 
 From run 04 on, timing is extracted with the kit's nominal rules unless a row
